@@ -1,0 +1,88 @@
+Sancerre-VFMA design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Each finding below has its failing case,
+its severity, the fix that went into the plan and the specification, and the
+test or run that covers it. Rows S1 and S2 come from a second reading of the
+plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - binary32 addend windows overlap: element 0 with A = B = 1.0 and C = 2^20, element 1 with A = B = 1.5 and C = 0. Element 1's product lands on element 0's aligned addend, so element 0 returns 0x3F800000 instead of 0x49800008 and element 1 raises a false inexact.
+     - serious
+     - Only the product part of each window and two guard bits sit in the adder. The upper addend bits go to the element's own incrementer section.
+     - ``vfma_top_tb +test=directed`` (review class R1 of tests/cases/directed.hex), ``+test=random_binary32``
+   * - R2
+     - Round bit lost with a subnormal multiplicand: binary64 A = 0x0000000000000001, B = 0x7E78000000000000, C = 0x3808000000000000 in round to nearest must give 0x3B58000000000001.
+     - serious
+     - Two guard bits below the product's least significant bit in every window, so the adder is 2p+2 bits.
+     - ``vfma_top_tb +test=directed`` (class R2, every format), random classes biased to the smallest subnormals
+   * - R3
+     - A 2p adder under a p-bit incrementer leaves no gap: A = B = 0x3E18000000000000 and C = 1.0 in round to nearest gives 0x3FF0000000000001 instead of 0x3FF0000000000000.
+     - moderate
+     - The incrementer is p+2 = 55 bits.
+     - ``vfma_top_tb +test=directed`` (class R3, gaps p−2 to p+10, every format and mode)
+   * - R4
+     - Stage 7 gated by lane shows the previous operation's result in a lane masked by the next one, and X after reset.
+     - serious
+     - Stage 7 is gated by valid alone and loads zeros for masked or disabled lanes through its data inputs.
+     - ``vfma_top_tb +test=stale``, ``+test=masks``, ``+test=lane_disable``, the four-state simulation
+   * - R5
+     - Stale flags from gated element paths: a BF16 overflow in lane 0 element 3 reappears with a following binary64 operation and in LANE_FLAGS 0.
+     - moderate
+     - The pack step zeroes unused result and flag slots with its own copy of the format, and sticky collection takes only valid, enabled slots of the format.
+     - ``vfma_top_tb +test=stale``, ``+test=flags``
+   * - R6
+     - Scan enable held at one value in both modes leaves its fall before capture untimed across every SE pin and clock gate.
+     - moderate
+     - In ``shift`` ``scan_en`` is a timed input with its port budget and no case analysis.
+     - ``signoff run`` timing in both modes at both levels and the scan shift simulation with a capture cycle (first full pass)
+   * - R7
+     - A flag hand-over that waits for an ``axi_clk`` edge records flags raised during an AXI reset, and a core reset on the middle core edge loses flags of an operation already delivered.
+     - moderate
+     - The core side keeps the OR of the last two core cycles' flags, every ``axi_clk`` edge takes it, the bank discards it in reset, and the core reset does not clear it.
+     - ``vfma_top_tb +test=flags``, ``+test=core_reset``, ``+test=axi_reset``
+   * - R8
+     - Tile cell area a quarter too small: 2,100 scan flops alone take 765 um².
+     - serious
+     - The tile holds about 3,800 um² of cells, the die is about 585 by 230 um, and the outline is derived again from the first synthesis.
+     - first tile synthesis with scan flops (run record) and the CI floorplan check on the placed tile
+   * - R9
+     - An odd LANES does not fit two rows of tiles.
+     - moderate
+     - LANES is 12, 14 or 16, whichever brings the placed total nearest 460,000 cells.
+     - CI floorplan check (fails on odd LANES), run record of the first placed tile
+   * - R10
+     - Insertion budget misses the tap-to-tile segment, and a 260 ps tile tree puts the farthest flop at 600 ps.
+     - serious
+     - 300 ps trunk, 40 ps tap to tile pin, 220 ps in the tile, band registers padded, tile share checked by a trial tree.
+     - trial clock tree of the first tile netlist (run record), then the flat latency and skew script on the first placed top
+   * - R11
+     - Data registers used as selects (shift amounts, anticipated counts, sum sign, Booth digits) reach about 160 cell inputs.
+     - moderate
+     - Each is cloned by region in the RTL, and the clones count in the flop and scan budgets.
+     - fanout script on the synthesized tile netlist
+   * - R12
+     - Cycle 5 with the subnormal limit, the shift, correction and a sticky OR after the shift adds to 1,150 to 1,200 ps.
+     - moderate
+     - The subnormal limit is folded into the anticipators' input as a mask in cycle 4, and sticky comes from a trailing-zero count beside the shift.
+     - per-stage slack table of the first synthesis and placement at SS (run record)
+   * - S1
+     - A lane re-enabled under traffic computes one operation on stale operands when its stage 0 gate sees the old LANE_DISABLE bit and decode the new one.
+     - serious
+     - Stage 0 operand registers are gated by ``op_valid`` and ``op_lane_mask`` only. LANE_DISABLE is sampled once, at the stage 0 edge, and travels with the operation.
+     - ``vfma_top_tb +test=lane_disable``
+   * - S2
+     - The drop along the tile's M6 straps is counted at neither level when the tile is fed over its whole straps and the top ends at the tile pins (1.0% + 2.0% + 0.5% against 3%).
+     - moderate
+     - The top's floorplan script fixes where its M7 segments cross each tile, and the tile's drop analysis is fed only at those points.
+     - the tile's ``signoff run`` IR check with the crossing points as its sources (first full pass)

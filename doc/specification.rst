@@ -1,0 +1,345 @@
+Sancerre-VFMA specification
+===========================
+
+Sancerre-VFMA is the vector floating-point fused multiply-add block of the
+mainframe core. Every ``core_clk`` cycle it takes one decoded operation with
+three vectors of LANES×64 bits and returns A×B+C, rounded once, eight cycles
+later. Each 64-bit lane holds one binary64, two binary32 or four BF16 elements
+and is computed by its own lane tile. The block is a hard macro in ASAP7 with
+two levels: the lane tile ``vfma_tile``, hardened once and placed LANES times,
+and the control top ``vfma_top``, which holds the port registers, decode, the
+control pipeline, flag collection and an AXI4-Lite register bank. There are no
+SRAM macros.
+
+What is visible at the ports and registers is given in the interface
+specification (Sancerre-VFMA interface). This document gives the
+implementation: pipeline, datapath, clocks, floorplan, power and the budgets
+behind them.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock
+     - 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+   * - AXI clock
+     - 1886 ps on its own pin, synchronous and edge-aligned with the core clock
+   * - Clock uncertainty
+     - 28 ps setup, 8 ps hold
+   * - Latency
+     - 8 cycles, port registers included, for every format and operand
+   * - Throughput
+     - one vector operation per cycle (16, 32 or 64 FMAs at 16 lanes)
+   * - Input budget
+     - operands 377 ps, decoded operation and core reset 519 ps, AXI 755 ps
+   * - Output budget
+     - results and flags 472 ps, AXI 755 ps
+   * - Clock insertion
+     - at most 595 ps from the block pins to any flop, skew at most 100 ps
+   * - Vt mix
+     - SLVT at most 35% of cells
+   * - Register fanout
+     - at most 64 cell inputs through buffers and inverters in a tile, clock and scan aside
+   * - Static IR drop
+     - 3% per rail, 1% in the tile and 2% from the bumps to the tile pins
+   * - Size
+     - about 460,000 placed cells, LANES of 12, 14 or 16
+
+Pipeline
+--------
+
+An operation presented in cycle n is sampled by the stage 0 port registers at
+the end of cycle n. Its result is in the stage 7 port registers, which drive
+``res_data`` and ``res_flags`` directly, for the whole of cycle n+8. Stage 0
+and stage 7 are in the top and stages 1 to 6 in the tile. Registers are named
+by stage (``s3_sum_row``, ``s5_exponent``) so that scripts find them by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - From, to
+     - Work
+   * - 1
+     - stage 0 (top) to stage 1
+     - operand wire into the tile, unpack by format, classify, exponent sum and difference per element, Booth recoding of B
+   * - 2
+     - stage 1 to 2
+     - partial products with off-partition products suppressed, first reduction levels, addend alignment in parallel
+   * - 3
+     - stage 2 to 3
+     - reduction to two rows, aligned addend merged by a 3:2 row
+   * - 4
+     - stage 3 to 4
+     - sum adder with carry kill at element boundaries, upper incrementer, both leading-zero anticipators with the subnormal limit folded into their input, sign of the sum
+   * - 5
+     - stage 4 to 5
+     - normalization shift by the anticipated count, one-bit correction, sticky from a trailing-zero count beside the shift
+   * - 6
+     - stage 5 to 6
+     - combined rounding and negation increment, exponent adjust, flags, special results, pack
+   * - 7
+     - stage 6 to 7 (top)
+     - wire to the south band, lane masking, flag collection
+
+Cycles 1 and 7 carry the long wires between the port bands and the tiles, so
+they hold less logic. Logic moves between cycles when placed timing shows one
+stage short of the others; the latency never changes.
+
+The top's control pipeline carries each operation's valid bit, lane enables
+and format from stage 0 to stage 6, beside the tiles. A lane's enable is
+``op_lane_mask[l]``, cleared when the lane's LANE_DISABLE bit is set or the
+format is reserved, and is computed once when the operation is sampled. The
+tile receives it as ``in_valid``. Stage 7 loads zeros through its data inputs
+for a lane whose enable is clear, so that nothing stale is ever shown.
+
+Datapath
+--------
+
+All formats share one 53-bit significand array, laid out as in the reference
+paper (A 1.45GHz 52-to-162GFLOPS/W Variable-Precision Floating-Point Fused
+Multiply-Add Unit With Certainty Tracking in 32nm CMOS, the mantissa datapath
+and its variable-precision circuit optimizations), scaled from 24 to 53 bits.
+The aligner works beside the multiplier, so the product is never shifted, and
+one incrementer serves both rounding and the negation of a negative sum. The
+certainty tracking of that paper is not built.
+
+.. list-table:: Bit map
+   :header-rows: 1
+
+   * - Format
+     - p
+     - Significand offsets in A, B and the incrementer
+     - Adder sections
+     - Product bits in the adder
+     - Incrementer sections
+   * - binary64
+     - 53
+     - 0
+     - [0,107]
+     - 2 to 107
+     - [0,54]
+   * - binary32
+     - 24
+     - 0, 29
+     - [0,57], [58,107]
+     - 2 to 49, 60 to 107
+     - [0,25], [29,54]
+   * - BF16
+     - 8
+     - 0, 13, 26, 39
+     - [0,25], [26,51], [52,77], [78,107]
+     - 2 to 17, 28 to 43, 54 to 69, 80 to 95
+     - [0,9], [13,22], [26,35], [39,48]
+
+Each element's addend window is 3p+4 bits: two guard bits below the product's
+least significant bit, the 2p product bits, and p+2 bits above. Only the
+product part and its two guard bits sit in the 108-bit (2p+2) sum adder. The
+upper p+2 addend bits of each element go to that element's own section of the
+55-bit (p+2) upper incrementer, which takes the element's carry or borrow out
+of its adder section. The guard bits keep the round bit when a multiplicand is
+subnormal and the product has to be shifted left by up to p places. The two
+bits above the product keep a dominant addend's round and guard positions
+clear of the product. Addend bits shifted below the window are ORed into a
+sticky bit.
+
+The gaps between element fields in A and B are five bits wide, so each of the
+27 radix-4 Booth digits of B belongs to exactly one element, and its partial
+product takes only that element's bits of A. Carries in the reduction tree and
+in the adder are killed at section boundaries in the narrow formats, and a
+negative partial product's sign extension stays inside its own section, so
+each section's two rows sum to its own element's value. The aligner (163 bits,
+3×53+4) splits into two or four independent shifts. Two leading-zero
+anticipators each split in two (one element each in binary32, two in BF16) and
+combine into one count in binary64.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Planned cells
+   * - unpack and exponent
+     - ``vfma_unpack``
+     - 1,500
+   * - Booth recoding, partial products and tree
+     - ``vfma_multiplier``
+     - 11,000
+   * - addend aligner
+     - ``vfma_aligner``
+     - 2,500
+   * - sum adder and incrementer
+     - ``vfma_adder``
+     - 2,000
+   * - leading-zero anticipator, two copies
+     - ``vfma_lza``
+     - 1,500
+   * - normalizer
+     - ``vfma_normalizer``
+     - 2,500
+   * - rounder, flags, special results, pack
+     - ``vfma_rounder``
+     - 2,500
+   * - stage control, cloned controls, clock gate enables
+     - ``vfma_tile_control``
+     - 500
+   * - pipeline registers and buffers
+     -
+     - 4,000
+   * - tile total
+     - ``vfma_tile``
+     - 28,000
+   * - top's own logic, about 4,500 port flops
+     - ``vfma_top`` and below
+     - 13,000
+
+Format and rounding controls reach every partition boundary in the array,
+aligner, adder and anticipators, and some data registers act as selects: the
+stage 1 shift amounts over the aligner, the stage 4 anticipated counts over the
+normalizer, the stage 4 sum sign over the complement, and the Booth digits over
+the partial-product rows. Each of these is registered in several copies per
+stage, one for each region it serves, so that no register drives more than 64
+cell inputs. The clones count in the flop and scan budgets, and the flow clones
+further from placed timing.
+
+Clock gating and scan
+---------------------
+
+Every clock gate is the kit's integrated clock gate behind the wrapper
+``vfma_clock_gate``, with its test enable on ``scan_en``. Each pipeline stage
+is gated by the valid bit of the operation entering it. Stages 0 to 6 are also
+gated by lane, and the element paths that a format leaves unused are gated by
+format. The stage 0 operand registers of lane l are gated by ``op_valid`` and
+``op_lane_mask[l]`` only, never by LANE_DISABLE, because a disable bit that
+changed at the sampling edge would leave stale operands in a lane that decode
+then enables. Stage 7 is gated by valid alone.
+
+Every flop is a scan flop (SDFH, whose only output is inverting, so chains
+invert). Each tile has eight chains (nine if its flops pass 2,400) and the top
+twenty of its own, none over 300 flops, each within one clock and one level,
+stitched by placement. In the ``shift`` mode both clocks run at 10 ns and
+``scan_en`` is a timed input, so shift, capture and the scan enable tree to
+every SE pin are all timed. In ``func`` ``scan_en`` is held at 0.
+
+Floorplan
+---------
+
+The tiles stand in two rows of LANES/2 columns, all in the R0 orientation.
+Column j holds lane 2j in the north row and lane 2j+1 in the south row. A
+column's operand pins lie on the north edge above it and its result and flag
+pins on the south edge below it, so data flows straight from north to south.
+The decoded operation enters in the middle of the north edge. Clocks, resets
+and AXI enter on the west edge, where the west region holds decode, the control
+pipeline, flag collection and the register bank.
+
+::
+
+    north edge: operand pins by column, decoded operation in the middle
+   +------+------------------------------------------------------------+
+   |      |    north band: stage 0 operand and operation registers     |
+   |      +--------+--+--------+--+ ... +--------+                     |
+   | west | lane 0 |  | lane 2 |  |     | lane 14|                     |
+   | AXI, +--------+--+--------+--+     +--------+                     |
+   | ctl  |    middle channel: core_clk trunk                          |
+   | clk  +--------+--+--------+--+     +--------+                     |
+   | pins | lane 1 |  | lane 3 |  |     | lane 15|                     |
+   |      +--------+--+--------+--+ ... +--------+                     |
+   |      |    south band: stage 7 result and flag registers           |
+   +------+------------------------------------------------------------+
+    south edge: result, flag and scan pins by column
+
+The tile routes on M1 to M6 with its operand and control pins on its north
+edge, its result, flag and scan pins on its south edge, and its clock pin on
+its west edge at mid-height. The top routes on M1 to M7 and crosses the tiles
+on M7, which is how the south row's operands and the north row's results
+travel. M8 and M9 carry power.
+
+Sizes are derived from the first synthesis of the tile. The plan's estimate
+was a tile of about 3,800 um² of cells (about 0.12 um² a cell and 0.36 um² a
+scan flop), which at 58% utilization gives about 6,500 um², or about 66 by
+99 um. With 4 um between columns, a 10 um middle channel, a 10 um north band,
+an 8 um south band and a 25 um west region, sixteen tiles give a die of about
+585 by 230 um (2.5:1). The numbers as built, from the first synthesized and
+placed tile, are in the run records and replace these estimates in the
+floorplan scripts, which compute the outline from the tile's LEF and LANES.
+
+Lane count
+~~~~~~~~~~
+
+LANES is even, because the tiles stand in two rows, and is set once after the
+first synthesis to the value of 12, 14 or 16 that brings the placed total
+nearest 460,000 cells. The growth from synthesized to placed cells is measured
+on the first placed tile. The run record of the first placed tile gives the
+counts and the choice.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge at mid-height, runs along the middle
+channel on M6 to a root at the die centre, and reaches one tap per column
+through a balanced H-tree, horizontal on M6 and vertical on M7, with
+double-width wires and SLVT buffers. Each tap drives its column's two tile
+clock pins and the band registers above and below. The band registers are
+padded so that they arrive within the skew window of the tile flops.
+``axi_clk`` has its own small tree, balanced to the core tree's latency at the
+register bank.
+
+The insertion cap of 595 ps is shared as follows. The farthest tap is about
+560 um of wire from the pin, for which we budget 300 ps. From a tap to a tile
+clock pin we budget 40 ps, and inside a tile 220 ps. That adds to 560 ps and
+leaves 35 ps of margin. The tile's share is checked by a trial clock tree on
+its first netlist, and the flat latency and skew over every flop of both levels
+are measured by our own script.
+
+Power
+-----
+
+The tile grid has M1 and M2 rails and M5 and M6 straps. Its supply pins are
+the M6 straps. The top adds M7 strap segments over the tiles, which join the
+tiles' M6 pins, and a mesh of M8 and M9. The top's feed points model a bump
+array with each rail's bumps 50 um apart, each bump a point on the M9 straps
+that its pad covers.
+
+The IR limit of 3% per rail is shared as 1% inside the tile and 2% from the
+bumps to the tile pins, because the two drops add. Current enters a tile's M6
+straps only where the top's M7 segments cross them, and flows along M6 from
+there. The tile's own drop analysis is therefore fed only at those crossing
+points, which the top's floorplan script fixes as a function of the tile's
+outline, so that the drop along the M6 straps is counted in the tile's 1%.
+
+Timing budgets
+--------------
+
+The top's port budgets are the targets above, counted from the mean clock
+arrival at the port registers. The tile's own port budgets follow from the
+wires in the top. A tile input comes from a stage 0 register in the north
+band. The south row's operands cross the north row on M7, about 130 um, which
+costs about 70 ps of clock-to-output and about 150 ps of buffered wire at SS,
+so the tile's input budget is 350 ps and its cycle 1 logic has about 550 ps. A
+tile output goes to a stage 7 register in the south band through the lane
+masking gate. The north row's results cross the south row, so the budget is
+about 150 ps of wire, 30 ps of masking, 30 ps of setup and derate, which we
+round to 380 ps of output delay. Both budgets use the 5% derates and the
+uncertainty above.
+
+In ``shift`` both clocks run at 10 ns, and every port has 40% of the period.
+
+Verification
+------------
+
+The reference model (Python, exact integer arithmetic) is written from this
+specification and the interface specification. It generates the test vectors
+in tests/cases/, which the testbenches compare bit for bit with every result
+and flag. The self-checking top-level testbench is written from the
+specification by an engineer who did not write the RTL. One of its runs is a
+sustained back-to-back workload that measures the throughput and latency and
+gives the activity for power. A tile-level bench runs the same vectors lane by
+lane for faster gate-level simulation.
+
+Our own scripts cover what the sign-off command does not: a scan shift
+simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, flat timing across both levels, the
+flat clock insertion and skew, tile utilization, the SLVT share, register
+fanout in the tile, scan chain lengths, and the floorplan and scan targets
+checked in CI.
