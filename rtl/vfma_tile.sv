@@ -13,12 +13,12 @@ module vfma_tile (
   output logic [63:0] out_result,
   output logic [19:0] out_flags,
   input  logic        scan_en,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  input  logic [8:0]  scan_in,
+  output logic [8:0]  scan_out
 );
 
   // scan chains are stitched by the flow
-  assign scan_out = 8'd0;
+  assign scan_out = 9'd0;
 
   // stage control
   logic [6:1] clock_stage;

@@ -45,8 +45,8 @@ module vfma_top #(
   input  logic                  s_axi_rready,
 
   input  logic                  scan_en,
-  input  logic [LANES*8+19:0]   scan_in,
-  output logic [LANES*8+19:0]   scan_out
+  input  logic [LANES*9+19:0]   scan_in,
+  output logic [LANES*9+19:0]   scan_out
 );
 
   logic                s0_valid;
@@ -122,13 +122,13 @@ module vfma_top #(
       .out_result        (tile_result[64*l +: 64]),
       .out_flags         (tile_flags[20*l +: 20]),
       .scan_en           (scan_en),
-      .scan_in           (scan_in[8*l +: 8]),
-      .scan_out          (scan_out[8*l +: 8])
+      .scan_in           (scan_in[9*l +: 9]),
+      .scan_out          (scan_out[9*l +: 9])
     );
   end
 
   // Top chains, stitched by the flow
-  assign scan_out[LANES*8 +: 20] = '0;
+  assign scan_out[LANES*9 +: 20] = '0;
 
   // Stages 1 to 6
   vfma_control_pipeline #(
