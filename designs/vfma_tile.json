@@ -43,7 +43,9 @@
       "+test=random_binary64",
       "+test=random_binary32",
       "+test=random_bf16",
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=stale"
     ]
   },
   "spec": "doc/specification.rst",

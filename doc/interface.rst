@@ -115,7 +115,9 @@ An operation is presented on the operand and ``op_*`` ports in cycle n with
 ``op_valid`` high. Its result and flags are on ``res_data`` and ``res_flags``,
 with ``res_valid`` high, for the whole of cycle n+8. Consecutive operations may
 be presented in every cycle, so 16, 32 or 64 multiply-adds complete per cycle
-by format. ``res_valid`` is low in every cycle that carries no result.
+by format. ``res_valid`` is low in every cycle that carries no result, and
+``res_data`` and ``res_flags`` then keep the last result. From reset until the
+first result their contents are undefined.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +265,8 @@ are OKAY (0b00) or SLVERR (0b10).
      - Bits [4:0] are the sticky OR of {invalid, divide by zero, overflow,
        underflow, inexact} over the lane's element slots. Upper bits read 0
 
-Any other address is unmapped. A read of it returns 0 with SLVERR, and a write
+Address bits [1:0] are ignored, so a register answers at all four byte
+addresses of its word. Any other address is unmapped. A read of it returns 0 with SLVERR, and a write
 to it changes nothing and answers SLVERR. A write to UNIT_CONFIG also answers
 SLVERR and changes nothing.
 
@@ -320,7 +323,9 @@ Both resets are synchronous and active low, and either can be asserted alone.
        accepted and returns eight cycles later
    * - ``axi_rst_n``
      - The bank is cleared (LANE_DISABLE and every LANE_FLAGS to 0, no
-       transfer pending). Every AXI ready and valid output is low. Operations
+       transfer pending). Every AXI ready and valid output is low, from the
+       cycle in which ``axi_rst_n`` falls, so that a response waiting at that
+       moment is withdrawn. Operations
        keep flowing with all lanes enabled. Flags raised in this time are never
        recorded
      - A transfer presented in the first ``axi_clk`` cycle with ``axi_rst_n``
