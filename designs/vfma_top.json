@@ -4,6 +4,7 @@
     "rtl/vfma_clock_gate.sv",
     "rtl/vfma_multiplier_compressor.sv",
     "rtl/vfma_multiplier.sv",
+    "rtl/vfma_prefix_adder.sv",
     "rtl/vfma_unpack.sv",
     "rtl/vfma_aligner.sv",
     "rtl/vfma_adder.sv",
