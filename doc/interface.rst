@@ -101,9 +101,9 @@ Ports
      - Scan shift enable, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in/out
-     - LANES×9+20
+     - LANES×10+20
      - both
-     - Scan chains. Bits [9l+8:9l] belong to lane tile l and the top 20 bits to the top's own chains
+     - Scan chains. Bits [10l+9:10l] belong to lane tile l and the top 20 bits to the top's own chains
 
 All ports are sampled or driven on the rising edge. There is no stall and no
 back-pressure on the operation ports.
@@ -336,7 +336,7 @@ Scan
 
 In functional operation ``scan_en`` is held at 0 and ``scan_in`` is ignored.
 With ``scan_en`` at 1 and both clocks running, every flip-flop of the block
-shifts along its chain. A lane tile has nine chains and the top twenty, none
+shifts along its chain. A lane tile has ten chains and the top twenty, none
 longer than 300 flip-flops, each clocked by one clock. The scan cells have an
 inverting output, so a chain may invert the pattern, and the chain order and
 inversion are given by the layout's scan report.

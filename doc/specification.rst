@@ -216,8 +216,10 @@ changed at the sampling edge would leave stale operands in a lane that decode
 then enables. Stage 7 is gated by valid alone.
 
 Every flop is a scan flop (SDFH, whose only output is inverting, so chains
-invert). Each tile has nine chains, because its flops pass 2,400 (eight would be
-enough up to that count), and the top twenty of its own, none over 300 flops, each within one clock and one level,
+invert). Each tile has ten chains and the top twenty of its own. The plan had eight
+chains, or nine past 2,400 flops. The tile has 2,674 flops before the flow
+clones registers from placed timing, and nine chains of 300 would leave only
+26 flops for those clones, so the tile has ten, none over 300 flops, each within one clock and one level,
 stitched by placement. In the ``shift`` mode both clocks run at 10 ns and
 ``scan_en`` is a timed input, so shift, capture and the scan enable tree to
 every SE pin are all timed. In ``func`` ``scan_en`` is held at 0.

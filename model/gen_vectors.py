@@ -251,6 +251,27 @@ def cancellation_cases(packer, op_format, rng):
                 packer.element(op_format, variant, a, b, c)
 
 
+def near_cancellation_cases(packer, op_format, rng):
+    # The addend is the rounded product moved by a few ulps, of the opposite sign, so the exact
+    # sum is a few ulps of the product or less. These reach the inverted-sum path with a shift of
+    # nearly the whole window, where a +1 that lands in the kept bits shows.
+    fmt = FORMATS[op_format]
+    for variant in VARIANTS:
+        mode, negate_product, negate_addend = variant
+        for _ in range(6):
+            while True:
+                sign_a = rng.getrandbits(1)
+                sign_b = rng.getrandbits(1)
+                a = with_leading(fmt, sign_a, rng.randint(-20, 20), rng)
+                b = with_leading(fmt, sign_b, rng.randint(-20, 20), rng)
+                rounded, _ = model.fused_multiply_add(fmt, rng.randint(0, 3), 0, 0, a, b, 0)
+                magnitude = (rounded & ~fmt.sign_bit) + rng.randint(-3, 3)
+                if 0 < magnitude < fmt.infinity:
+                    break
+            c_sign = negate_product ^ sign_a ^ sign_b ^ 1 ^ negate_addend
+            packer.element(op_format, variant, a, b, magnitude | (c_sign << (fmt.width - 1)))
+
+
 def boundary_cases(packer, op_format, rng):
     fmt = FORMATS[op_format]
     constants = CONSTANTS[op_format]
@@ -385,6 +406,7 @@ def directed():
     for op_format in (BINARY64, BINARY32, BF16):
         special_cases(packer, op_format, rng)
         cancellation_cases(packer, op_format, rng)
+        near_cancellation_cases(packer, op_format, rng)
         boundary_cases(packer, op_format, rng)
         exact_cases(packer, op_format, rng)
         subnormal_multiplicand_cases(packer, op_format, rng)

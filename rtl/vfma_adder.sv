@@ -1,9 +1,8 @@
 // Sum adder, upper incrementer and sign of the lane tile (cycle 4).
-// The multiplier's two rows are added per section, once with a zero and once with a one carried
-// into each section, and the upper addend bits are incremented per section. The multiplier only
-// guarantees each section's rows modulo its width, so the carry into the upper part of a section that
-// fills its width is recovered by comparing the rows against the addend row. The sign then selects
-// the magnitude: the sum itself, the sum plus one, or the complement of the sum for a negative result.
+// The multiplier's two rows are added per section with the element's carry in, and the upper addend
+// bits take the true carry out of the section, found by a compare against the addend row where the
+// section fills its width. The sum is registered as it comes: a negative sum is inverted after the
+// normalization shift and completed by the rounding incrementer.
 module vfma_adder (
   input  logic              clock_s3,
   input  logic              clock_s3_e1,
@@ -12,7 +11,7 @@ module vfma_adder (
   input  logic              clock_s4_e1,
   input  logic              clock_s4_e23,
   input  logic [1:0]        s2_format,
-  input  logic [7:0][1:0]   s3_format,
+  input  logic [12:0][1:0]  s3_format,
   input  logic [107:0]      s2_addend_low,
   input  logic [54:0]       s2_addend_upper,
   input  logic [3:0]        s2_sticky,
@@ -24,20 +23,23 @@ module vfma_adder (
   input  logic [3:0][4:0]   s2_special,
   input  logic [107:0]      s3_sum_row,
   input  logic [107:0]      s3_carry_row,
+  output logic [107:0]      low_sum,
+  output logic [3:0]        carry_in,
+  output logic [3:0]        negative,
+  output logic [54:0]       upper_string,
+  output logic [3:0][7:0]   s3_subnormal_position,
   output logic [162:0]      s4_sum,
   output logic [3:0]        s4_sign,
   output logic [3:0]        s4_sticky,
   output logic [3:0][12:0]  s4_exponent,
-  output logic [3:0][7:0]   s4_subnormal_position,
-  output logic [3:0]        s4_subnormal_valid,
   output logic [3:0][4:0]   s4_special
 );
 
   // Window exponent and subnormal limit (cycle 3): window bit 0 weighs 2**exponent and the smallest
-  // normal sits at window bit limit, clamped to the top of the window
+  // normal sits at window bit limit. The limit is clamped into the window, to bit 0 from below, so that
+  // a normalization count never runs past the window even for a sum of zero or minus one.
   logic [3:0][12:0] exponent;
   logic [3:0][7:0] subnormal_position;
-  logic [3:0] subnormal_valid;
 
   for (genvar element = 0; element < 4; element++) begin : g_exponent
     logic [12:0] addend_offset;
@@ -77,8 +79,9 @@ module vfma_adder (
         exponent[element] = 13'(s2_exponent_product[element]) - product_offset;
         limit = $signed(product_limit - 13'(s2_exponent_product[element]));
       end
-      subnormal_valid[element] = limit >= 0;
-      if (limit > $signed(top)) begin
+      if (limit < 0) begin
+        subnormal_position[element] = 8'd0;
+      end else if (limit > $signed(top)) begin
         subnormal_position[element] = top[7:0];
       end else begin
         subnormal_position[element] = limit[7:0];
@@ -91,8 +94,6 @@ module vfma_adder (
   logic [54:0] s3_addend_upper;
   logic [3:0] s3_sticky;
   logic [3:0][12:0] s3_exponent;
-  logic [3:0][7:0] s3_subnormal_position;
-  logic [3:0] s3_subnormal_valid;
   logic [3:0] s3_subtract;
   logic [3:0] s3_sign_product;
   logic [3:0][4:0] s3_special;
@@ -109,7 +110,6 @@ module vfma_adder (
     logic s3_sticky_element;
     logic [EXPONENT_BITS-1:0] s3_exponent_element;
     logic [POSITION_BITS-1:0] s3_subnormal_position_element;
-    logic s3_subnormal_valid_element;
     logic s3_subtract_element;
     logic s3_sign_product_element;
     logic [4:0] s3_special_element;
@@ -126,7 +126,6 @@ module vfma_adder (
       s3_sticky_element <= s2_sticky[element];
       s3_exponent_element <= exponent[element][EXPONENT_BITS-1:0];
       s3_subnormal_position_element <= subnormal_position[element][POSITION_BITS-1:0];
-      s3_subnormal_valid_element <= subnormal_valid[element];
       s3_subtract_element <= s2_subtract[element];
       s3_sign_product_element <= s2_sign_product[element];
       s3_special_element <= s2_special[element];
@@ -135,7 +134,6 @@ module vfma_adder (
     assign s3_sticky[element] = s3_sticky_element;
     assign s3_exponent[element] = 13'($signed(s3_exponent_element));
     assign s3_subnormal_position[element] = 8'(s3_subnormal_position_element);
-    assign s3_subnormal_valid[element] = s3_subnormal_valid_element;
     assign s3_subtract[element] = s3_subtract_element;
     assign s3_sign_product[element] = s3_sign_product_element;
     assign s3_special[element] = s3_special_element;
@@ -146,6 +144,11 @@ module vfma_adder (
 
   assign is_binary32 = s3_format[7] == 2'd1;
   assign is_bf16 = s3_format[7][1];
+
+  // A subtraction without addend bits below the window carries one into its section, which completes
+  // the two's complement of the inverted addend. With such bits the true sum lies between the sum with
+  // zero carried in and the next integer, so the sticky bit stands for the rest.
+  assign carry_in = s3_subtract & ~s3_sticky;
 
   // Sections start at bit 0, at bits 26, 52 and 78 in BF16 and at bit 58 in binary32
   logic [107:0] section_start;
@@ -290,20 +293,44 @@ module vfma_adder (
     upper_ones[3] = upper_sum[49];
   end
 
-  // sign and choice of magnitude per element
-  logic [3:0] negative;
-  logic [3:0] use_sum_one;
-  logic [3:0] upper_clear;
+  // carry out, sign and the upper part of the anticipator string per element
+  logic [3:0] carry;
   logic [3:0] sign;
+  logic [3:0] upper_zero;
+  logic [3:0] upper_one;
+
+  // addend upper part at zero or one
+  always_comb begin
+    case (s3_format[7])
+      2'd0: begin
+        upper_zero[0] = ~|(s3_addend_upper ^ {55{s3_subtract[0]}});
+        upper_one[0] = (s3_addend_upper ^ {55{s3_subtract[0]}}) == 55'd1;
+      end
+      2'd1: begin
+        upper_zero[0] = ~|(s3_addend_upper[25:0] ^ {26{s3_subtract[0]}});
+        upper_one[0] = (s3_addend_upper[25:0] ^ {26{s3_subtract[0]}}) == 26'd1;
+      end
+      default: begin
+        upper_zero[0] = ~|(s3_addend_upper[9:0] ^ {10{s3_subtract[0]}});
+        upper_one[0] = (s3_addend_upper[9:0] ^ {10{s3_subtract[0]}}) == 10'd1;
+      end
+    endcase
+    if (is_binary32) begin
+      upper_zero[1] = ~|(s3_addend_upper[54:29] ^ {26{s3_subtract[1]}});
+      upper_one[1] = (s3_addend_upper[54:29] ^ {26{s3_subtract[1]}}) == 26'd1;
+    end else begin
+      upper_zero[1] = ~|(s3_addend_upper[22:13] ^ {10{s3_subtract[1]}});
+      upper_one[1] = (s3_addend_upper[22:13] ^ {10{s3_subtract[1]}}) == 10'd1;
+    end
+    upper_zero[2] = ~|(s3_addend_upper[35:26] ^ {10{s3_subtract[2]}});
+    upper_one[2] = (s3_addend_upper[35:26] ^ {10{s3_subtract[2]}}) == 10'd1;
+    upper_zero[3] = ~|(s3_addend_upper[48:39] ^ {10{s3_subtract[3]}});
+    upper_one[3] = (s3_addend_upper[48:39] ^ {10{s3_subtract[3]}}) == 10'd1;
+  end
 
   for (genvar element = 0; element < 4; element++) begin : g_sign
-    logic negative_zero;
-    logic negative_one;
-    assign negative_zero = ~(carry_zero[element] & upper_ones[element]);
-    assign negative_one = ~(carry_one[element] & upper_ones[element]);
-    assign negative[element] = s3_subtract[element] & (s3_sticky[element] ? negative_zero : negative_one);
-    assign use_sum_one[element] = s3_subtract[element] & ~negative[element] & ~s3_sticky[element];
-    assign upper_clear[element] = s3_subtract[element] & ~negative[element];
+    assign carry[element] = carry_in[element] ? carry_one[element] : carry_zero[element];
+    assign negative[element] = s3_subtract[element] & ~(carry[element] & upper_ones[element]);
     assign sign[element] = s3_sign_product[element] ^ negative[element];
   end
 
@@ -328,92 +355,107 @@ module vfma_adder (
     return (position < 39) ? position / 13 : 3;
   endfunction
 
-  logic [107:0] low_magnitude;
-  logic [54:0] upper_magnitude;
+  logic [54:0] upper_result;
 
   for (genvar position = 0; position < 108; position++) begin : g_low
     localparam int OWNER0 = adder_owner(0, position);
     localparam int OWNER1 = adder_owner(1, position);
     localparam int OWNER2 = adder_owner(2, position);
     logic select_one;
-    logic invert;
 
     always_comb begin
       case (s3_format[6])
-        2'd0: begin
-          select_one = use_sum_one[OWNER0];
-          invert = negative[OWNER0];
-        end
-        2'd1: begin
-          select_one = use_sum_one[OWNER1];
-          invert = negative[OWNER1];
-        end
-        default: begin
-          select_one = use_sum_one[OWNER2];
-          invert = negative[OWNER2];
-        end
+        2'd0: select_one = carry_in[OWNER0];
+        2'd1: select_one = carry_in[OWNER1];
+        default: select_one = carry_in[OWNER2];
       endcase
     end
 
-    assign low_magnitude[position] = (select_one ? sum_one[position] : sum_zero[position]) ^ invert;
+    assign low_sum[position] = select_one ? sum_one[position] : sum_zero[position];
   end
 
+  // A negative sum is the complement of its magnitude less one, so its upper part is the addend's
+  // upper bits less the carry. The string takes the addend's bits plus one for an addition and the
+  // addend's bits for a subtraction: either is off by at most one place, the right way for the
+  // one-bit correction. Only the bottom bit waits for the carry, to see an upper part that is empty.
   for (genvar position = 0; position < 55; position++) begin : g_upper
     localparam int OWNER0 = upper_owner(0, position);
     localparam int OWNER1 = upper_owner(1, position);
     localparam int OWNER2 = upper_owner(2, position);
+    localparam bit BOTTOM1 = position == 0 || position == 29;
+    localparam bit BOTTOM2 = position % 13 == 0 && position < 52;
     logic select_one;
-    logic invert;
-    logic clear;
+    logic subtract;
+    logic bottom;
+    logic owner_zero;
+    logic owner_one;
+    logic string_bit;
 
     always_comb begin
       case (s3_format[6])
         2'd0: begin
-          select_one = carry_zero[OWNER0];
-          invert = negative[OWNER0];
-          clear = upper_clear[OWNER0];
+          select_one = carry[OWNER0];
+          subtract = s3_subtract[OWNER0];
+          owner_zero = upper_zero[OWNER0];
+          owner_one = upper_one[OWNER0];
+          bottom = position == 0;
         end
         2'd1: begin
-          select_one = carry_zero[OWNER1];
-          invert = negative[OWNER1];
-          clear = upper_clear[OWNER1];
+          select_one = carry[OWNER1];
+          subtract = s3_subtract[OWNER1];
+          owner_zero = upper_zero[OWNER1];
+          owner_one = upper_one[OWNER1];
+          bottom = BOTTOM1;
         end
         default: begin
-          select_one = carry_zero[OWNER2];
-          invert = negative[OWNER2];
-          clear = upper_clear[OWNER2];
+          select_one = carry[OWNER2];
+          subtract = s3_subtract[OWNER2];
+          owner_zero = upper_zero[OWNER2];
+          owner_one = upper_one[OWNER2];
+          bottom = BOTTOM2;
         end
       endcase
     end
 
-    assign upper_magnitude[position] = ~clear & ((select_one ? upper_plus_one[position] : s3_addend_upper[position]) ^ invert);
+    assign upper_result[position] = select_one ? upper_plus_one[position] : s3_addend_upper[position];
+    assign string_bit = subtract ? ~s3_addend_upper[position] : upper_plus_one[position];
+
+    always_comb begin
+      if (!bottom) begin
+        upper_string[position] = string_bit;
+      end else if (subtract) begin
+        upper_string[position] = string_bit & ~(owner_one & select_one);
+      end else begin
+        upper_string[position] = owner_zero ? select_one : string_bit;
+      end
+    end
   end
 
-  // magnitude in normalizer coordinates
-  logic [162:0] magnitude;
-  logic [162:0] magnitude_binary64;
-  logic [162:0] magnitude_binary32;
-  logic [162:0] magnitude_bf16;
+  // sum in normalizer coordinates
+  logic [162:0] window_sum;
+  logic [162:0] window_binary64;
+  logic [162:0] window_binary32;
+  logic [162:0] window_bf16;
 
-  assign magnitude_binary64 = {upper_magnitude, low_magnitude};
-  assign magnitude_binary32 = {upper_magnitude[54:29], low_magnitude[107:58], 11'd0, upper_magnitude[25:0], low_magnitude[49:0]};
-  assign magnitude_bf16 = {upper_magnitude[48:39], low_magnitude[95:78], upper_magnitude[35:26], low_magnitude[69:52], 31'd0,
-                           upper_magnitude[22:13], low_magnitude[43:26], 20'd0, upper_magnitude[9:0], low_magnitude[17:0]};
+  assign window_binary64 = {upper_result, low_sum};
+  assign window_binary32 = {upper_result[54:29], low_sum[107:58], 11'd0, upper_result[25:0], low_sum[49:0]};
+  assign window_bf16 = {upper_result[48:39], low_sum[95:78], upper_result[35:26], low_sum[69:52], 31'd0,
+                        upper_result[22:13], low_sum[43:26], 20'd0, upper_result[9:0], low_sum[17:0]};
 
-  for (genvar position = 0; position < 163; position++) begin : g_magnitude
+  for (genvar position = 0; position < 163; position++) begin : g_window
     localparam int COPY = position / 28;
     always_comb begin
       case (s3_format[COPY])
-        2'd0: magnitude[position] = magnitude_binary64[position];
-        2'd1: magnitude[position] = magnitude_binary32[position];
-        default: magnitude[position] = magnitude_bf16[position];
+        2'd0: window_sum[position] = window_binary64[position];
+        2'd1: window_sum[position] = window_binary32[position];
+        default: window_sum[position] = window_bf16[position];
       endcase
     end
   end
 
   // stage 4 registers
   always_ff @(posedge clock_s4) begin
-    s4_sum <= magnitude;
+    s4_sum <= window_sum;
   end
 
   // Biased exponent of the top window bit before normalization: exponent + window - 1 + bias
@@ -435,9 +477,6 @@ module vfma_adder (
 
   for (genvar element = 0; element < 4; element++) begin : g_stage4
     localparam int EXPONENT_BITS = (element == 0) ? 13 : 10;
-    localparam int POSITION_BITS = (element == 0) ? 8 : ((element == 1) ? 7 : 5);
-    logic [POSITION_BITS-1:0] s4_subnormal_position_element;
-    logic s4_subnormal_valid_element;
     logic element_clock;
     logic s4_sign_element;
     logic s4_sticky_element;
@@ -456,16 +495,12 @@ module vfma_adder (
       s4_sign_element <= sign[element];
       s4_sticky_element <= s3_sticky[element];
       s4_exponent_element <= top_exponent[element][EXPONENT_BITS-1:0];
-      s4_subnormal_position_element <= s3_subnormal_position[element][POSITION_BITS-1:0];
-      s4_subnormal_valid_element <= s3_subnormal_valid[element];
       s4_special_element <= s3_special[element];
     end
 
     assign s4_sign[element] = s4_sign_element;
     assign s4_sticky[element] = s4_sticky_element;
     assign s4_exponent[element] = 13'($signed(s4_exponent_element));
-    assign s4_subnormal_position[element] = 8'(s4_subnormal_position_element);
-    assign s4_subnormal_valid[element] = s4_subnormal_valid_element;
     assign s4_special[element] = s4_special_element;
   end
 

@@ -1,6 +1,6 @@
 // Valid, lane enables and format of each operation beside tile stages 1 to 6
 module vfma_control_pipeline #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,

@@ -1,6 +1,6 @@
 // Stage 0 operation registers and lane enable decode
 module vfma_decode #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,

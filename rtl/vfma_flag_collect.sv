@@ -1,6 +1,6 @@
 // Per-lane flag window over the last two core cycles, read by the register bank
 module vfma_flag_collect #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic                core_clk,
 

@@ -1,17 +1,19 @@
-// Leading-zero count of one half of the normalizer window (cycle 5).
-// The magnitude is laid out for counting so that every element's window starts at the top of a
-// power-of-two block: a 64-bit quarter per BF16 element, a 128-bit half per binary32 element, and
-// both halves for binary64. The subnormal limit is folded into the string as a one, so a count never
-// passes the smallest normal. Each half splits into two quarter counts and joins them into a half
-// count, and the normalizer joins the halves for binary64. Because no block count is offset by a
-// constant, the high count bits settle first and the normalizer shifts by them early.
+// Leading-zero anticipator for one half of the counting string (cycle 4).
+// The string is predicted from the adder's input rows beside the adder, so a count may fall one place
+// short. The rows hold each section only modulo its width, which spoils the prediction at the top two
+// bits of an element's adder part, so those two come from the adder's own sum bits. Each half splits
+// into two quarter counts, and the normalizer joins the halves for binary64.
 module vfma_lza #(
   parameter bit UPPER = 1'b0
 ) (
-  input  logic [1:0][1:0]  s4_format,
-  input  logic [162:0]     s4_sum,
-  input  logic [3:0][7:0]  s4_subnormal_position,
-  input  logic [3:0]       s4_subnormal_valid,
+  input  logic [1:0][1:0]  s3_format,
+  input  logic [107:0]     s3_sum_row,
+  input  logic [107:0]     s3_carry_row,
+  input  logic [107:0]     low_sum,
+  input  logic [3:0]       carry_in,
+  input  logic [3:0]       negative,
+  input  logic [54:0]      upper_string,
+  input  logic [3:0][7:0]  s3_subnormal_position,
   output logic [1:0][5:0]  quarter_count,
   output logic [6:0]       half_count,
   output logic             half_zero
@@ -19,40 +21,14 @@ module vfma_lza #(
 
   localparam int HALF_BASE = UPPER ? 128 : 0;
 
-  // window base of each element in counting coordinates, by format
-  function automatic int window_base(input int format_code, input int element);
+  function automatic int precision(input int format_code);
     if (format_code == 0) begin
-      return 93;
+      return 53;
     end
     if (format_code == 1) begin
-      return (element == 0) ? 52 : 180;
+      return 24;
     end
-    return 36 + 64 * element;
-  endfunction
-
-  // magnitude bit at a counting position, or -1 where the position is padding
-  function automatic int source_bit(input int format_code, input int position);
-    if (format_code == 0) begin
-      return (position >= 93) ? position - 93 : -1;
-    end
-    if (format_code == 1) begin
-      if (position >= 180) begin
-        return position - 93;
-      end
-      if (position >= 52 && position < 128) begin
-        return position - 52;
-      end
-      return -1;
-    end
-    if (position % 64 < 36) begin
-      return -1;
-    end
-    case (position / 64)
-      0: return position - 36;
-      1: return position - 52;
-      2: return position - 57;
-      default: return position - 93;
-    endcase
+    return 8;
   endfunction
 
   // element that owns a counting position, by format
@@ -66,56 +42,103 @@ module vfma_lza #(
     return position / 64;
   endfunction
 
-  // counting string with the subnormal limit folded in
+  // window bit at a counting position, or -1 on padding
+  function automatic int window_bit(input int format_code, input int position);
+    int base;
+    if (format_code == 0) begin
+      base = 93;
+    end else if (format_code == 1) begin
+      base = (position < 128) ? 52 : 180;
+    end else begin
+      base = 36 + 64 * (position / 64);
+    end
+    return (position >= base) ? position - base : -1;
+  endfunction
+
+  function automatic int section_low(input int format_code, input int element);
+    if (format_code == 0) begin
+      return 0;
+    end
+    if (format_code == 1) begin
+      return 58 * element;
+    end
+    return 26 * element;
+  endfunction
+
+  function automatic int upper_low(input int format_code, input int element);
+    if (format_code == 0) begin
+      return 0;
+    end
+    if (format_code == 1) begin
+      return 29 * element;
+    end
+    return 13 * element;
+  endfunction
+
+  // transfer, generate and zero of each row bit
+  logic [107:0] transfer;
+  logic [107:0] generate_bit;
+  logic [107:0] zero_bit;
+
+  assign transfer = s3_sum_row ^ s3_carry_row;
+  assign generate_bit = s3_sum_row & s3_carry_row;
+  assign zero_bit = ~s3_sum_row & ~s3_carry_row;
+
+  // Anticipated digit at each adder bit from the row bits above and below. A section's bottom bit sees
+  // the section's carry in as the bit below it.
+  logic [106:1] digit;
+
+  for (genvar position = 1; position < 107; position++) begin : g_digit
+    assign digit[position] = transfer[position+1] ?
+                             ((generate_bit[position] & ~zero_bit[position-1]) | (zero_bit[position] & ~generate_bit[position-1])) :
+                             ((zero_bit[position] & ~zero_bit[position-1]) | (generate_bit[position] & ~generate_bit[position-1]));
+  end
+
+  // Counting string: the upper part, the exact two top adder bits, the anticipated digits below them,
+  // and the subnormal limit as a one. The limit always lies inside the window, so no count passes it.
   logic [127:0] count_string;
 
   for (genvar index = 0; index < 128; index++) begin : g_string
     localparam int POSITION = HALF_BASE + index;
-    localparam int SOURCE0 = source_bit(0, POSITION);
-    localparam int SOURCE1 = source_bit(1, POSITION);
-    localparam int SOURCE2 = source_bit(2, POSITION);
-    localparam int OWNER0 = owner(0, POSITION);
-    localparam int OWNER1 = owner(1, POSITION);
-    localparam int OWNER2 = owner(2, POSITION);
-    localparam int LIMIT0 = POSITION - window_base(0, OWNER0);
-    localparam int LIMIT1 = POSITION - window_base(1, OWNER1);
-    localparam int LIMIT2 = POSITION - window_base(2, OWNER2);
-    logic value_binary64;
-    logic value_binary32;
-    logic value_bf16;
-    logic limit_binary64;
-    logic limit_binary32;
-    logic limit_bf16;
+    logic [2:0] value;
 
-    if (SOURCE0 >= 0) begin : g_binary64
-      assign value_binary64 = s4_sum[SOURCE0];
-      assign limit_binary64 = s4_subnormal_valid[0] && s4_subnormal_position[0] == 8'(LIMIT0);
-    end else begin : g_binary64_pad
-      assign value_binary64 = 1'b0;
-      assign limit_binary64 = 1'b0;
-    end
+    for (genvar format_code = 0; format_code < 3; format_code++) begin : g_format
+      localparam int ELEMENT = owner(format_code, POSITION);
+      localparam int BIT = window_bit(format_code, POSITION);
+      localparam int WIDTH = 2 * precision(format_code) + 2;
+      localparam int ADDER_BIT = section_low(format_code, ELEMENT) + BIT;
+      localparam int UPPER_BIT = upper_low(format_code, ELEMENT) + BIT - WIDTH;
+      logic string_bit;
+      logic limit;
 
-    if (SOURCE1 >= 0) begin : g_binary32
-      assign value_binary32 = s4_sum[SOURCE1];
-      assign limit_binary32 = s4_subnormal_valid[OWNER1] && s4_subnormal_position[OWNER1] == 8'(LIMIT1);
-    end else begin : g_binary32_pad
-      assign value_binary32 = 1'b0;
-      assign limit_binary32 = 1'b0;
-    end
+      if (BIT < 0) begin : g_pad
+        assign string_bit = 1'b0;
+        assign limit = 1'b0;
+      end else begin : g_window
+        assign limit = s3_subnormal_position[ELEMENT] == 8'(BIT);
+        if (BIT >= WIDTH) begin : g_upper
+          assign string_bit = upper_string[UPPER_BIT];
+        end else if (BIT == WIDTH - 1) begin : g_top
+          assign string_bit = negative[ELEMENT] ^ low_sum[ADDER_BIT];
+        end else if (BIT == WIDTH - 2) begin : g_second
+          assign string_bit = digit[ADDER_BIT] | (low_sum[ADDER_BIT] ^ low_sum[ADDER_BIT+1]);
+        end else if (BIT == 0) begin : g_bottom
+          assign string_bit = transfer[ADDER_BIT+1] ?
+                              ((generate_bit[ADDER_BIT] & carry_in[ELEMENT]) | (zero_bit[ADDER_BIT] & ~carry_in[ELEMENT])) :
+                              ((zero_bit[ADDER_BIT] & carry_in[ELEMENT]) | (generate_bit[ADDER_BIT] & ~carry_in[ELEMENT]));
+        end else begin : g_inner
+          assign string_bit = digit[ADDER_BIT];
+        end
+      end
 
-    if (SOURCE2 >= 0) begin : g_bf16
-      assign value_bf16 = s4_sum[SOURCE2];
-      assign limit_bf16 = s4_subnormal_valid[OWNER2] && s4_subnormal_position[OWNER2] == 8'(LIMIT2);
-    end else begin : g_bf16_pad
-      assign value_bf16 = 1'b0;
-      assign limit_bf16 = 1'b0;
+      assign value[format_code] = string_bit | limit;
     end
 
     always_comb begin
-      case (s4_format[index / 64])
-        2'd0: count_string[index] = value_binary64 | limit_binary64;
-        2'd1: count_string[index] = value_binary32 | limit_binary32;
-        default: count_string[index] = value_bf16 | limit_bf16;
+      case (s3_format[index / 64])
+        2'd0: count_string[index] = value[0];
+        2'd1: count_string[index] = value[1];
+        default: count_string[index] = value[2];
       endcase
     end
   end

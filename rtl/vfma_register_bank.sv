@@ -7,7 +7,7 @@
 // sticky bits after the write-1-to-clear, so a flag raised at the clearing edge
 // stays set.
 module vfma_register_bank #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic               axi_clk,
   input  logic               axi_rst_n,

@@ -1,6 +1,6 @@
 // Stage 7 result and flag port registers
 module vfma_result_stage #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,

@@ -1,8 +1,8 @@
 // Rounder, flags, special results and pack of the lane tile (cycle 6).
-// One sectioned incrementer serves every element: it forms each element's significand plus one, which
-// is taken where the element rounds up, and the carry out of a section raises the exponent. Tininess
-// is judged after rounding, from the round bit one place below the guard bit. NaN, infinity, overflow
-// and exact zero results replace the rounded value, and slots that the format leaves unused are zero.
+// One sectioned incrementer serves rounding and the negation of a negative sum. The normalizer hands
+// over the inverted sum, whose missing +1 sits below the round bit and reaches the kept bits only as a
+// carry, in place of a rounding increment. NaN, infinity, overflow and exact zero results replace the
+// rounded value, and slots that the format leaves unused are zero.
 module vfma_rounder (
   input  logic              clock_s6,
   input  logic [3:0][1:0]   s5_format,
@@ -13,6 +13,7 @@ module vfma_rounder (
   input  logic [3:0]        s5_sticky,
   input  logic [3:0][12:0]  s5_exponent,
   input  logic [3:0]        s5_sign,
+  input  logic [3:0]        s5_negate,
   input  logic [3:0][4:0]   s5_special,
   output logic [63:0]       s6_result,
   output logic [19:0]       s6_flags
@@ -37,6 +38,10 @@ module vfma_rounder (
     logic sticky_guard;
     logic round_up;
     logic round_up_finer;
+    logic complete;
+    logic guard_bit;
+    logic round_bit;
+    logic negate_carry;
     logic [1:0] mode;
 
     assign mode = s5_round[element];
@@ -69,15 +74,21 @@ module vfma_rounder (
       end
     end
 
+    // With every bit below the round bit set, the +1 of a negative sum reaches the round bit
+    assign complete = s5_negate[element] & ~s5_sticky[element];
+    assign guard_bit = s5_guard[element] ^ (complete & s5_round_bit[element]);
+    assign round_bit = s5_round_bit[element] ^ complete;
+    assign negate_carry = complete & s5_guard[element] & s5_round_bit[element];
+
     assign lowest = kept[0];
-    assign sticky_guard = s5_round_bit[element] | s5_sticky[element];
-    assign inexact[element] = s5_guard[element] | sticky_guard;
+    assign sticky_guard = round_bit | s5_sticky[element];
+    assign inexact[element] = guard_bit | sticky_guard;
 
     always_comb begin
       case (mode)
         NEAREST_EVEN: begin
-          round_up = s5_guard[element] & (sticky_guard | lowest);
-          round_up_finer = s5_round_bit[element] & (s5_sticky[element] | s5_guard[element]);
+          round_up = guard_bit & (sticky_guard | lowest);
+          round_up_finer = round_bit & (s5_sticky[element] | guard_bit);
         end
         TOWARD_ZERO: begin
           round_up = 1'b0;
@@ -94,12 +105,12 @@ module vfma_rounder (
       endcase
     end
 
-    assign increment[element] = round_up;
+    assign increment[element] = round_up | negate_carry;
 
     // Tiny unless the value rounded to full precision at an unbounded exponent reaches the smallest
     // normal, which needs every kept bit below the hidden one and the guard bit set
-    assign tiny[element] = ~hidden & ~(below_hidden & below_ones & s5_guard[element] & round_up_finer);
-    assign exact_zero[element] = ~|kept & ~inexact[element];
+    assign tiny[element] = ~hidden & ~(below_hidden & below_ones & guard_bit & round_up_finer);
+    assign exact_zero[element] = ~|kept & ~inexact[element] & ~negate_carry;
   end
 
   // shared incrementer: each section plus one, taken where the element rounds up

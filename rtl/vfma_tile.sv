@@ -13,12 +13,12 @@ module vfma_tile (
   output logic [63:0] out_result,
   output logic [19:0] out_flags,
   input  logic        scan_en,
-  input  logic [8:0]  scan_in,
-  output logic [8:0]  scan_out
+  input  logic [9:0]  scan_in,
+  output logic [9:0]  scan_out
 );
 
   // scan chains are stitched by the flow
-  assign scan_out = 9'd0;
+  assign scan_out = 10'd0;
 
   // stage control
   logic [6:1] clock_stage;
@@ -26,8 +26,8 @@ module vfma_tile (
   logic [5:1] clock_stage_e23;
   logic [12:0][1:0] s1_format;
   logic [1:0] s2_format;
-  logic [7:0][1:0] s3_format;
-  logic [8:0][1:0] s4_format;
+  logic [12:0][1:0] s3_format;
+  logic [4:0][1:0] s4_format;
   logic [3:0][1:0] s5_format;
   logic [3:0][1:0] s5_round;
 
@@ -146,13 +146,16 @@ module vfma_tile (
     .s3_carry_row  (s3_carry_row)
   );
 
-  // cycle 4: sum and sign
+  // cycle 4: sum, sign and anticipated counts
+  logic [107:0] low_sum;
+  logic [3:0] carry_in;
+  logic [3:0] negative;
+  logic [54:0] upper_string;
+  logic [3:0][7:0] s3_subnormal_position;
   logic [162:0] s4_sum;
   logic [3:0] s4_sign;
   logic [3:0] s4_sticky;
   logic [3:0][12:0] s4_exponent;
-  logic [3:0][7:0] s4_subnormal_position;
-  logic [3:0] s4_subnormal_valid;
   logic [3:0][4:0] s4_special;
 
   vfma_adder u_adder (
@@ -175,16 +178,18 @@ module vfma_tile (
     .s2_special      (s2_special),
     .s3_sum_row      (s3_sum_row),
     .s3_carry_row    (s3_carry_row),
+    .low_sum         (low_sum),
+    .carry_in        (carry_in),
+    .negative        (negative),
+    .upper_string    (upper_string),
+    .s3_subnormal_position (s3_subnormal_position),
     .s4_sum          (s4_sum),
     .s4_sign         (s4_sign),
     .s4_sticky       (s4_sticky),
     .s4_exponent     (s4_exponent),
-    .s4_subnormal_position (s4_subnormal_position),
-    .s4_subnormal_valid    (s4_subnormal_valid),
     .s4_special      (s4_special)
   );
 
-  // cycle 5: leading zeros and normalization
   logic [1:0][1:0][5:0] quarter_count;
   logic [1:0][6:0] half_count;
   logic [1:0] half_zero;
@@ -192,10 +197,14 @@ module vfma_tile (
   vfma_lza #(
     .UPPER (1'b0)
   ) u_lza_lower (
-    .s4_format             (s4_format[6:5]),
-    .s4_sum                (s4_sum),
-    .s4_subnormal_position (s4_subnormal_position),
-    .s4_subnormal_valid    (s4_subnormal_valid),
+    .s3_format             (s3_format[9:8]),
+    .s3_sum_row            (s3_sum_row),
+    .s3_carry_row          (s3_carry_row),
+    .low_sum               (low_sum),
+    .carry_in              (carry_in),
+    .negative              (negative),
+    .upper_string          (upper_string),
+    .s3_subnormal_position (s3_subnormal_position),
     .quarter_count         (quarter_count[0]),
     .half_count            (half_count[0]),
     .half_zero             (half_zero[0])
@@ -204,33 +213,44 @@ module vfma_tile (
   vfma_lza #(
     .UPPER (1'b1)
   ) u_lza_upper (
-    .s4_format             (s4_format[8:7]),
-    .s4_sum                (s4_sum),
-    .s4_subnormal_position (s4_subnormal_position),
-    .s4_subnormal_valid    (s4_subnormal_valid),
+    .s3_format             (s3_format[11:10]),
+    .s3_sum_row            (s3_sum_row),
+    .s3_carry_row          (s3_carry_row),
+    .low_sum               (low_sum),
+    .carry_in              (carry_in),
+    .negative              (negative),
+    .upper_string          (upper_string),
+    .s3_subnormal_position (s3_subnormal_position),
     .quarter_count         (quarter_count[1]),
     .half_count            (half_count[1]),
     .half_zero             (half_zero[1])
   );
 
+  // stage 4 counts and cycle 5: normalization
   logic [52:0] s5_significand;
   logic [3:0] s5_guard;
   logic [3:0] s5_round_bit;
   logic [3:0] s5_sticky;
   logic [3:0][12:0] s5_exponent;
   logic [3:0] s5_sign;
+  logic [3:0] s5_negate;
   logic [3:0][4:0] s5_special;
 
   vfma_normalizer u_normalizer (
+    .clock_s4       (clock_stage[4]),
+    .clock_s4_e1    (clock_stage_e1[4]),
+    .clock_s4_e23   (clock_stage_e23[4]),
     .clock_s5       (clock_stage[5]),
     .clock_s5_e1    (clock_stage_e1[5]),
     .clock_s5_e23   (clock_stage_e23[5]),
-    .s4_format      (s4_format[4:0]),
-    .s4_sum         (s4_sum),
+    .s3_format      (s3_format[12]),
+    .s4_format      (s4_format),
     .quarter_count  (quarter_count),
     .half_count     (half_count),
     .half_zero      (half_zero),
+    .s4_sum         (s4_sum),
     .s4_sign        (s4_sign),
+    .negative       (negative),
     .s4_sticky      (s4_sticky),
     .s4_exponent    (s4_exponent),
     .s4_special     (s4_special),
@@ -240,6 +260,7 @@ module vfma_tile (
     .s5_sticky      (s5_sticky),
     .s5_exponent    (s5_exponent),
     .s5_sign        (s5_sign),
+    .s5_negate      (s5_negate),
     .s5_special     (s5_special)
   );
 
@@ -254,6 +275,7 @@ module vfma_tile (
     .s5_sticky      (s5_sticky),
     .s5_exponent    (s5_exponent),
     .s5_sign        (s5_sign),
+    .s5_negate      (s5_negate),
     .s5_special     (s5_special),
     .s6_result      (out_result),
     .s6_flags       (out_flags)

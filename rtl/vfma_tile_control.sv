@@ -15,8 +15,8 @@ module vfma_tile_control (
   output logic [5:1]      clock_stage_e23,
   output logic [12:0][1:0] s1_format,
   output logic [1:0]      s2_format,
-  output logic [7:0][1:0] s3_format,
-  output logic [8:0][1:0] s4_format,
+  output logic [12:0][1:0] s3_format,
+  output logic [4:0][1:0] s4_format,
   output logic [3:0][1:0] s5_format,
   output logic [3:0][1:0] s5_round
 );
@@ -89,8 +89,8 @@ module vfma_tile_control (
 
   // format and rounding mode, one copy per region
   logic [12:0][1:0] s1_format_copy;
-  logic [7:0][1:0] s3_format_copy;
-  logic [8:0][1:0] s4_format_copy;
+  logic [12:0][1:0] s3_format_copy;
+  logic [4:0][1:0] s4_format_copy;
   logic [3:0][1:0] s5_format_copy;
   logic [1:0] s1_round;
   logic [1:0] s2_round;
@@ -113,7 +113,7 @@ module vfma_tile_control (
   end
 
   (* keep *) always_ff @(posedge clock_stage[3]) begin
-    s3_format_copy <= {8{s2_format}};
+    s3_format_copy <= {13{s2_format}};
   end
 
   always_ff @(posedge clock_stage[3]) begin
@@ -121,7 +121,7 @@ module vfma_tile_control (
   end
 
   (* keep *) always_ff @(posedge clock_stage[4]) begin
-    s4_format_copy <= {9{s3_format_copy[0]}};
+    s4_format_copy <= {5{s3_format_copy[0]}};
   end
 
   always_ff @(posedge clock_stage[4]) begin

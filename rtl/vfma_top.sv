@@ -5,7 +5,7 @@
 // lanes and unused flag slots. Flags of delivered results are ORed into sticky
 // per-lane bits of the AXI4-Lite register bank, which also holds LANE_DISABLE.
 module vfma_top #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
@@ -45,8 +45,8 @@ module vfma_top #(
   input  logic                  s_axi_rready,
 
   input  logic                  scan_en,
-  input  logic [LANES*9+19:0]   scan_in,
-  output logic [LANES*9+19:0]   scan_out
+  input  logic [LANES*10+19:0]  scan_in,
+  output logic [LANES*10+19:0]  scan_out
 );
 
   logic                s0_valid;
@@ -122,13 +122,13 @@ module vfma_top #(
       .out_result        (tile_result[64*l +: 64]),
       .out_flags         (tile_flags[20*l +: 20]),
       .scan_en           (scan_en),
-      .scan_in           (scan_in[9*l +: 9]),
-      .scan_out          (scan_out[9*l +: 9])
+      .scan_in           (scan_in[10*l +: 10]),
+      .scan_out          (scan_out[10*l +: 10])
     );
   end
 
   // Top chains, stitched by the flow
-  assign scan_out[LANES*9 +: 20] = '0;
+  assign scan_out[LANES*10 +: 20] = '0;
 
   // Stages 1 to 6
   vfma_control_pipeline #(

@@ -30,8 +30,8 @@ module vfma_tile_tb;
   logic [63:0] out_result;
   logic [19:0] out_flags;
   logic scan_en;
-  logic [8:0] scan_in;
-  logic [8:0] scan_out;
+  logic [9:0] scan_in;
+  logic [9:0] scan_out;
 
   vfma_tile dut (
     .core_clk          (core_clk),

@@ -4,7 +4,7 @@
 module vfma_top_tb;
 
   // sizes
-  localparam int LANES = 16;
+  localparam int LANES = 14;
   localparam int LATENCY = 8;
   localparam int FILE_LANES = 16;
   localparam int OPERATION_WORDS = 1 + 5 * FILE_LANES;
@@ -66,8 +66,8 @@ module vfma_top_tb;
   logic s_axi_rvalid;
   logic s_axi_rready;
   logic scan_en;
-  logic [LANES*9+19:0] scan_in;
-  logic [LANES*9+19:0] scan_out;
+  logic [LANES*10+19:0] scan_in;
+  logic [LANES*10+19:0] scan_out;
 
   vfma_top dut (
     .core_clk          (core_clk),

@@ -1,0 +1,41 @@
+Sancerre-VFMA runs
+==================
+
+Each row is one flow run that decided something. Slack is the worst setup
+slack at SS and hold the worst hold slack at FF, both from the flow's own
+timing at that stage (no extracted parasitics before routing). The records
+below the table give the cause and fix of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Cells
+   * - tile-1
+     - ``vfma_tile``
+     - 275aa8f
+     - clock tree (trial)
+     - −1.7
+     - not recorded
+     - +10.1
+     - not run
+     - not run
+     - 3,965
+     - 31,048
+
+Records
+-------
+
+.. toctree::
+
+   tile-1
+   lanes
