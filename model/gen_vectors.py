@@ -272,6 +272,28 @@ def near_cancellation_cases(packer, op_format, rng):
             packer.element(op_format, variant, a, b, magnitude | (c_sign << (fmt.width - 1)))
 
 
+def rotated_alignment_cases(packer, op_format, rng):
+    # Sixteen lane cases with the addend from just below the product to past the window, each
+    # shown once in every lane over sixteen operations, so that a fault in one lane's aligner
+    # level or sticky count meets every shift distance.
+    fmt = FORMATS[op_format]
+    p = fmt.precision
+    for variant in [(0, 0, 0), (1, 0, 1), (2, 1, 1), (3, 1, 0)]:
+        cases = []
+        for case in range(LANES):
+            elements = []
+            for element in range(fmt.elements):
+                distance = 1 + (case * fmt.elements + element) * (3 * p + 8) // (LANES * fmt.elements)
+                a = with_leading(fmt, rng.getrandbits(1), rng.randint(-4, 4), rng)
+                b = with_leading(fmt, rng.getrandbits(1), rng.randint(-4, 4), rng)
+                c = with_leading(fmt, rng.getrandbits(1), -distance, rng)
+                elements.append((a, b, c))
+            cases.append(elements)
+        for rotation in range(LANES):
+            for lane in range(LANES):
+                packer.lane(op_format, variant, cases[(rotation + lane) % LANES])
+
+
 def boundary_cases(packer, op_format, rng):
     fmt = FORMATS[op_format]
     constants = CONSTANTS[op_format]
@@ -407,6 +429,7 @@ def directed():
         special_cases(packer, op_format, rng)
         cancellation_cases(packer, op_format, rng)
         near_cancellation_cases(packer, op_format, rng)
+        rotated_alignment_cases(packer, op_format, rng)
         boundary_cases(packer, op_format, rng)
         exact_cases(packer, op_format, rng)
         subnormal_multiplicand_cases(packer, op_format, rng)

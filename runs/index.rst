@@ -39,3 +39,4 @@ Records
 
    tile-1
    lanes
+   function-1

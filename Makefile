@@ -1,0 +1,120 @@
+# Sancerre-VFMA: tests, the flow of both levels, sign-off and hand-off views
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+CORES     ?= 4
+
+TILE_WORK    := build/flow/tile
+TOP_WORK     := build/flow/top
+TILE_RESULTS := $(TILE_WORK)/results/asap7/vfma_tile/base
+TOP_RESULTS  := $(TOP_WORK)/results/asap7/vfma_top/base
+
+# Yosys maps flops to DFFHQx4, which has no scan twin, and the platform sets
+# DONT_USE_CELLS with a plain assignment, so the list goes on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(CURDIR)/$(TILE_WORK) \
+  DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(CORES)
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+  NUM_CORES=$(CORES)
+
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+.PHONY: test vectors model-test selftest selftest-full function function-tile function-top \
+        tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
+        top-synth top-gp top-place top-cts top-route top-final \
+        early early-tile early-top floorplan-check own-checks signoff views clean
+
+# CI: the README's test command. Run it with make -j4: the sign-off function
+# checks of both levels, the tile flow and the top's synthesis go side by side.
+test: model-test selftest function early floorplan-check
+
+# Reference model and vectors
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Own checks seen failing on their bad inputs. The four-state one takes about
+# 40 minutes to elaborate the top in Icarus, so it is left to selftest-full.
+SELFTEST_QUICK := fanout fanout_missing vt_mix chains clock_latency flat_timing scan_shift
+
+selftest:
+	bash scripts/selftest.sh $(SELFTEST_QUICK)
+
+selftest-full:
+	bash scripts/selftest.sh
+
+# Bench and mutants on the RTL, both levels
+function: function-tile function-top
+
+function-tile:
+	signoff run signoff/vfma_tile.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/vfma_tile.function -j 3
+
+function-top:
+	signoff run signoff/vfma_top.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/vfma_top.function -j 8
+
+# Tile flow
+tile-synth:
+	$(TILE_ORFS) synth
+
+tile-gp:
+	$(TILE_ORFS) $(CURDIR)/$(TILE_RESULTS)/3_3_place_gp.odb
+
+tile-place:
+	$(TILE_ORFS) place
+
+tile-cts:
+	$(TILE_ORFS) cts
+
+tile-route:
+	$(TILE_ORFS) route
+
+tile-final:
+	$(TILE_ORFS) finish
+	$(TILE_ORFS) generate_abstract
+
+# Top flow, on the tile's views
+top-synth:
+	$(TOP_ORFS) synth
+
+top-gp:
+	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb
+
+top-place:
+	$(TOP_ORFS) place
+
+top-cts:
+	$(TOP_ORFS) cts
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
+# Constraints and taps before routing, every level
+early: early-tile early-top
+
+early-tile: tile-gp
+	signoff run signoff/vfma_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(CORES)
+
+early-top: top-synth
+	signoff run signoff/vfma_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CORES)
+
+# Floorplan and scan targets on the placed tile and the flow settings
+floorplan-check: tile-gp
+	$(PYTHON) scripts/check_floorplan.py --tile $(TILE_RESULTS)/3_3_place_gp.odb
+
+# The whole build from a clean checkout, then the full sign-off of each level
+signoff: tile-final top-final
+	signoff run signoff/vfma_tile.toml -j $(CORES) || true
+	signoff run signoff/vfma_top.toml -j $(CORES) || true
+	$(MAKE) own-checks
+
+clean:
+	rm -rf build/flow build/signoff
