@@ -41,7 +41,7 @@ model-test:
 
 # Own checks seen failing on their bad inputs. The four-state one takes about
 # 40 minutes to elaborate the top in Icarus, so it is left to selftest-full.
-SELFTEST_QUICK := fanout fanout_missing vt_mix chains clock_latency flat_timing scan_shift
+SELFTEST_QUICK := fanout fanout_missing vt_mix chains floorplan_lanes clock_latency flat_timing scan_shift
 
 selftest:
 	bash scripts/selftest.sh $(SELFTEST_QUICK)

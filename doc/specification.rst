@@ -262,9 +262,17 @@ was a tile of about 3,800 um² of cells (about 0.12 um² a cell and 0.36 um² a
 scan flop), which at 58% utilization gives about 6,500 um², or about 66 by
 99 um. With 4 um between columns, a 10 um middle channel, a 10 um north band,
 an 8 um south band and a 25 um west region, sixteen tiles give a die of about
-585 by 230 um (2.5:1). The numbers as built, from the first synthesized and
-placed tile, are in the run records and replace these estimates in the
-floorplan scripts, which compute the outline from the tile's LEF and LANES.
+585 by 230 um (2.5:1). The floorplan scripts compute the outline from the tile's LEF and LANES, so
+the numbers as built follow the first synthesized and placed tile.
+
+As built, the tile's core is 66.312 by 99.900 um (die 68.472 by 102.060 um)
+at 58%, and LANES is 14 (see Lane count), so the tiles stand in seven columns.
+Seven columns at 4 um channels would make the outline 2.27:1, so the channels
+between columns are 11.232 um, within the 12 um limit, and the die is 577.962
+by 235.980 um (2.45:1). The wider channels also hold the repeaters of the
+operand and result buses that cross each tile's neighbour. Tile origins sit on
+a 1.728 um grid in x and a 2.16 um grid in y, so that every column sees the
+same routing tracks and the same M7 strap positions.
 
 Lane count
 ~~~~~~~~~~

@@ -34,6 +34,20 @@ expect_failure fanout_missing scripts/check_fanout.tcl tests/cases/no_such_netli
 expect_failure vt_mix scripts/check_vt_mix.tcl tests/cases/vt_mix_bad.def
 expect_failure chains scripts/check_chains.tcl tests/cases/chains_bad.def
 
+# Floorplan settings: an odd lane count is refused before any layout is read
+if [ -z "$selected" ] || echo " $selected " | grep -q " floorplan_lanes "; then
+  python3 scripts/check_floorplan.py --level top --config tests/cases/vfma_top_lanes_odd.mk \
+    --placed tests/cases/no_such_layout.odb >"$log_dir/floorplan_lanes.log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q '^FAIL top LANES' "$log_dir/floorplan_lanes.log"; then
+    echo "PASS selftest floorplan_lanes fails as it should: $(grep -m1 '^FAIL top LANES' "$log_dir/floorplan_lanes.log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL selftest floorplan_lanes exit $status, no LANES failure (see $log_dir/floorplan_lanes.log)"
+    failed=$((failed + 1))
+  fi
+fi
+
 # Flat timing across the levels
 expect_failure clock_latency scripts/clock_latency.tcl $flat_bad
 expect_failure flat_timing scripts/flat_timing.tcl $flat_bad

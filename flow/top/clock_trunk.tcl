@@ -1,0 +1,121 @@
+# core_clk trunk and H-tree of vfma_top, built ahead of clock tree synthesis
+source [file join [file dirname [info script]] plan.tcl]
+
+set plan [top_plan::compute]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+set repeater_spacing 200.0
+
+# Trunk wires get double width and spacing on the layers they run on.
+create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+
+# Taps sit where each column's west channel meets the middle channel.
+set tile_width [dict get $plan tile_width]
+set gap [dict get $plan column_gap]
+set middle_y [expr {[dict get $plan south_y] + [dict get $plan tile_height] \
+  + [dict get $plan middle_channel] / 2.0}]
+set taps {}
+for {set column 0} {$column < [dict get $plan columns]} {incr column} {
+  lappend taps [expr {[dict get $plan first_x] + $column * [dict get $plan column_pitch] - $gap / 2.0}]
+}
+lassign [dict get $plan die] die_x0 die_y0 die_x1 die_y1
+set root_x [expr {([lindex $taps 0] + [lindex $taps end]) / 2.0}]
+
+proc add_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  assign_ndr -ndr clock_trunk -net [$output getName]
+  return $output
+}
+
+# Sinks of core_clk before anything moves
+set port_net [[$block findBTerm core_clk] getNet]
+set sinks [$port_net getITerms]
+
+# Trunk from the west pin along the middle channel to the root. A buffer right
+# at the pin takes the port's weak driver off the long wire.
+set net [add_buffer core_clk_entry $trunk_buffer 2.0 $middle_y $port_net]
+set stages [expr {int(ceil(($root_x - 2.0) / $repeater_spacing))}]
+for {set stage 1} {$stage < $stages} {incr stage} {
+  set net [add_buffer core_clk_trunk_$stage $trunk_buffer [expr {2.0 + $stage * ($root_x - 2.0) / $stages}] $middle_y $net]
+}
+set root [add_buffer core_clk_root $trunk_buffer $root_x $middle_y $net]
+
+# Binary tree over the taps, one buffer at the middle of each group
+proc branch {net xs level middle_y} {
+  upvar tap_nets tap_nets trunk_buffer trunk_buffer tap_buffer tap_buffer
+  if {[llength $xs] == 1} {
+    set x [lindex $xs 0]
+    lappend tap_nets [list $x [add_buffer core_clk_tap_[llength $tap_nets] $tap_buffer $x $middle_y $net]]
+    return
+  }
+  set half [expr {([llength $xs] + 1) / 2}]
+  foreach group [list [lrange $xs 0 [expr {$half - 1}]] [lrange $xs $half end]] {
+    if {[llength $group] == 1} {
+      branch $net $group $level $middle_y
+    } else {
+      set x [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]
+      set name core_clk_branch_${level}_[string map {. _} [format %.0f $x]]
+      branch [add_buffer $name $trunk_buffer $x $middle_y $net] $group [expr {$level + 1}] $middle_y
+    }
+  }
+}
+set tap_nets {}
+branch $root $taps 1 $middle_y
+
+# Every sink moves to the tap of the nearest column. The tile clock pins stay on
+# the tap net itself, and the registers and clock gates go behind a buffer of
+# their own, so that the tree builder sees only them and the tile pins keep the
+# shortest path. The two sides are balanced after the tree.
+set register_nets {}
+foreach tap $tap_nets {
+  lassign $tap tap_x tap_net
+  set name [string map {_clock {}} [$tap_net getName]]_regs
+  dict set register_nets [$tap_net getName] [add_buffer $name $tap_buffer $tap_x [expr {$middle_y + 1.0}] $tap_net]
+}
+foreach sink $sinks {
+  set box [[$sink getInst] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set best ""
+  foreach tap $tap_nets {
+    lassign $tap tap_x tap_net
+    set distance [expr {abs($x - ($tap_x + $gap / 2.0 + $tile_width / 2.0))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap_net
+      set best_distance $distance
+    }
+  }
+  if {![[[$sink getInst] getMaster] isBlock]} {
+    set best [dict get $register_nets [$best getName]]
+  }
+  $sink disconnect
+  $sink connect $best
+}
+
+# Trees below the taps and under every clock gate. Without the list the tree
+# builder would buffer the trunk again, and a gated net left out gets no tree.
+set clock_nets [lmap net [dict values $register_nets] {$net getName}]
+lappend clock_nets [[[$block findBTerm axi_clk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend clock_nets [$gated getName]
+    }
+  }
+}
+# The tree builder splits the net list at spaces, so it gets the bare names.
+set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST)]
+utl::info FLW 740 "Clock trunk: entry buffer and [expr {$stages - 1}] repeaters, root at [format %.1f $root_x] um,\
+  [llength $tap_nets] taps, [llength $sinks] sinks moved"
