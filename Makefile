@@ -26,7 +26,7 @@ SIGNOFF_FUNCTION := lock,design,bench,mutants
 .PHONY: test vectors model-test selftest selftest-full function function-tile function-top \
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
         top-synth top-gp top-place top-cts top-route top-final \
-        early early-tile early-top floorplan-check own-checks signoff views clean
+        early early-tile early-top tile-feed floorplan-check own-checks signoff views clean
 
 # CI: the README's test command. Run it with make -j4: the sign-off function
 # checks of both levels, the tile flow and the top's synthesis go side by side.
@@ -96,6 +96,10 @@ top-route:
 
 top-final:
 	$(TOP_ORFS) finish
+
+# The tile's IR feed points, where the top's M7 straps cross its M6 pins
+tile-feed:
+	$(PYTHON) scripts/feed_points.py $(TOP_WORK)/tile_feed_points.txt signoff/vfma_tile_feed.toml
 
 # Constraints and taps before routing, every level
 early: early-tile early-top

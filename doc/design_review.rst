@@ -55,27 +55,27 @@ plan and the requirements.
      - Tile cell area a quarter too small: 2,100 scan flops alone take 765 um².
      - serious
      - The tile holds about 3,800 um² of cells, the die is about 585 by 230 um, and the outline is derived again from the first synthesis.
-     - first tile synthesis with scan flops (run record) and the CI floorplan check on the placed tile
+     - run tile-1: 2,626 flops, 3,818 um² of cells placed at 58.1% in a 66.312 by 99.900 um core; the CI floorplan check on every placed tile
    * - R9
      - An odd LANES does not fit two rows of tiles.
      - moderate
      - LANES is 12, 14 or 16, whichever brings the placed total nearest 460,000 cells.
-     - CI floorplan check (fails on odd LANES), run record of the first placed tile
+     - the lane-count record (LANES 14, 452,186 cells estimated) and the CI floorplan check, whose self-test refuses LANES 15
    * - R10
      - Insertion budget misses the tap-to-tile segment, and a 260 ps tile tree puts the farthest flop at 600 ps.
      - serious
      - 300 ps trunk, 40 ps tap to tile pin, 220 ps in the tile, band registers padded, tile share checked by a trial tree.
-     - trial clock tree of the first tile netlist (run record), then the flat latency and skew script on the first placed top
+     - run tile-1: 275 to 350 ps, redesigned to 177 to 230 ps (tile-2); the top's first trunk reached its taps at 372 to 386 ps against 300, so the cap is still open (signoff/pending, flat_clock_latency)
    * - R11
      - Data registers used as selects (shift amounts, anticipated counts, sum sign, Booth digits) reach about 160 cell inputs.
      - moderate
      - Each is cloned by region in the RTL, and the clones count in the flop and scan budgets.
-     - fanout script on the synthesized tile netlist
+     - scripts/check_fanout.tcl on the synthesized and placed tile: no register over 64 inputs, worst 61
    * - R12
      - Cycle 5 with the subnormal limit, the shift, correction and a sticky OR after the shift adds to 1,150 to 1,200 ps.
      - moderate
      - The subnormal limit is folded into the anticipators' input as a mask in cycle 4, and sticky comes from a trailing-zero count beside the shift.
-     - per-stage slack table of the first synthesis and placement at SS (run record)
+     - run tile-1: cycle 5 worst placed slack +19.1 ps and +1.8 ps after the trial tree
    * - S1
      - A lane re-enabled under traffic computes one operation on stale operands when its stage 0 gate sees the old LANE_DISABLE bit and decode the new one.
      - serious
@@ -85,4 +85,4 @@ plan and the requirements.
      - The drop along the tile's M6 straps is counted at neither level when the tile is fed over its whole straps and the top ends at the tile pins (1.0% + 2.0% + 0.5% against 3%).
      - moderate
      - The top's floorplan script fixes where its M7 segments cross each tile, and the tile's drop analysis is fed only at those points.
-     - the tile's ``signoff run`` IR check with the crossing points as its sources (first full pass)
+     - the top's floorplan script writes the crossing points and the CI check holds the M7 straps to them; the tile's IR check fed at those points is still to run (first full pass)

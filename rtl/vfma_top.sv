@@ -86,6 +86,17 @@ module vfma_top #(
   );
 
   // Lane tiles with their stage 0 operands
+  // Tile reset
+  // A tile's own valid pipeline only opens its clock gates, and the top masks
+  // every lane from its own control pipeline, so the tiles take the core reset
+  // one cycle late from this register. That keeps the port's 519 ps budget off
+  // the 460 um of wire to the far column.
+  logic tile_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    tile_reset_n <= core_rst_n;
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : lane
     logic        gated_clock;
     logic [63:0] s0_operand_a;
@@ -110,7 +121,7 @@ module vfma_top #(
 
     vfma_tile u_tile (
       .core_clk          (core_clk),
-      .core_rst_n        (core_rst_n),
+      .core_rst_n        (tile_reset_n),
       .in_valid          (s0_valid & s0_lane_enable[l]),
       .in_format         (s0_format),
       .in_negate_product (s0_negate_product),

@@ -1,5 +1,5 @@
 # Lane tile vfma_tile
-include = "signoff/vfma_tile.limits.toml"
+include = ["signoff/vfma_tile.limits.toml", "signoff/vfma_tile_feed.toml"]
 design = "designs/vfma_tile.json"
 
 [files]
