@@ -35,9 +35,16 @@ if {$sdc_mode eq "func"} {
 # Port electricals
 set data_inputs [get_ports {in_* core_rst_n scan_en scan_in*}]
 set data_outputs [get_ports {out_* scan_out*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports core_clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 set_load 10 $data_outputs
+
+# Port drivers
+# The timing views for the top are written with TILE_TIMING_MODEL set and no
+# drivers, because write_timing_model would add the clock driver to every arc.
+# In the top, core_clk comes from the column tap's BUFx16f_ASAP7_75t_SL.
+if {![info exists ::env(TILE_TIMING_MODEL)]} {
+  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+}
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -8,7 +8,7 @@ include $(PROJECT_ROOT)/flow/scripts/asap7_synthesis.mk
 # Design
 export DESIGN_NAME     = vfma_tile
 export DESIGN_NICKNAME = vfma_tile
-export NUM_CORES       = 4
+export NUM_CORES       = 6
 
 # Sources
 # Every module is in rtl/NAME.sv, so slang finds the units below the tile by name.
@@ -46,8 +46,17 @@ export PLACE_DENSITY                 = 0.65
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 # Clock tree
+# Trial trees on the placed tile, latency at SS with the 5% derates:
+#   LVT buffers, BUFx2 at the pin        275 to 350 ps
+#   SLVT buffers, BUFx16f at the pin     184 to 244 ps, four levels under the stage 1 and 2 gates
+#   as above, leaves of 20 within 30 um  177 to 230 ps, three levels under every large gate
+# Smaller leaf clusters take one level off the 600 to 770 flops under the stage 1
+# and 2 gates, and -balance_levels keeps the small gates' branches at equal depth.
 export LAYER_PARASITICS_FILE  = $(TILE_FLOW)/wire_rc.tcl
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TILE_FLOW)/clock_gates.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -1,9 +1,19 @@
-# Worst setup slack per pipeline cycle at the slow corner, for one saved stage (1_synth, 3_place, 4_cts)
+# Worst setup slack at SS and hold slack at FF per pipeline cycle, for one saved stage (1_synth to 6_final)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set saved_stage $::env(TILE_SLACK_STAGE)
 load_design $saved_stage.odb $saved_stage.sdc
-if {[[lindex [[ord::get_db_block] getInsts] 0] isPlaced]} {
+
+# Parasitics
+# The routed tile is read with its extracted SPEF at each corner, since a
+# single read_spef annotates only the first.
+set spef $::env(RESULTS_DIR)/$saved_stage.spef
+if {[file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} elseif {[[lindex [[ord::get_db_block] getInsts] 0] isPlaced]} {
   estimate_parasitics -placement
 }
 
@@ -31,18 +41,20 @@ dict set stage_pins "scan enable" [get_pins -hierarchical */SE]
 
 set report_name $::env(REPORTS_DIR)/stage_slack_$saved_stage.txt
 set report [open $report_name w]
-puts $report [format "%-20s %9s %10s  %s" cycle endpoints "slack/ps" "worst path"]
+puts $report [format "%-20s %9s %9s %9s  %s" cycle endpoints "setup/ps" "hold/ps" "worst setup path"]
 foreach group [lsort [dict keys $stage_pins]] {
   set pins [dict get $stage_pins $group]
   set path [find_timing_paths -to $pins -path_delay max -scenes slow -group_path_count 1]
+  set hold_path [find_timing_paths -to $pins -path_delay min -scenes fast -group_path_count 1]
+  set hold_slack [expr {$hold_path eq "" ? "-" : [format %.1f [get_property $hold_path slack]]}]
   if {$path eq ""} {
-    puts $report [format "%-20s %9d %10s  %s" $group [llength $pins] - "no path"]
+    puts $report [format "%-20s %9d %9s %9s  %s" $group [llength $pins] - $hold_slack "no path"]
     continue
   }
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  puts $report [format "%-20s %9d %10.1f  %s -> %s" $group [llength $pins] \
-    [get_property $path slack] $start $end]
+  puts $report [format "%-20s %9d %9.1f %9s  %s -> %s" $group [llength $pins] \
+    [get_property $path slack] $hold_slack $start $end]
 }
 
 # Cycle 1 from the input ports alone, which carry the top's wire
@@ -52,8 +64,15 @@ if {[dict exists $stage_pins "cycle 1"]} {
     -path_delay max -scenes slow -group_path_count 1]
 }
 if {$path ne ""} {
-  puts $report [format "%-20s %9s %10.1f  %s -> %s" "in_* to s1" "" [get_property $path slack] \
+  puts $report [format "%-20s %9s %9.1f %9s  %s -> %s" "in_* to s1" "" [get_property $path slack] "" \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# Clock arrival at the flops, late edge at SS with the derates
+set arrivals [lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+puts $report [format "clock at %d flops, SS: %.1f to %.1f ps, skew %.1f ps" [llength $arrivals] \
+  $earliest $latest [expr {$latest - $earliest}]]
 close $report
 puts [exec cat $report_name]

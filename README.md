@@ -8,7 +8,7 @@ tiles (`vfma_tile`, hardened once) stand under a control top (`vfma_top`) with
 the port registers, decode, the control pipeline, flag collection and an
 AXI4-Lite register bank, as a hard macro in ASAP7.
 
-![Placed lane tile](runs/tile-2-place.png)
+![Placed block: fourteen lane tiles in two rows, the stage 0 registers in the north band and stage 7 in the south band](runs/top-1-place.png)
 
 **The design is not signed off.** Both levels are placed on the designed
 floorplan. Routing, GDS and a full sign-off run of either level are still to
