@@ -62,7 +62,9 @@ function-top:
 tile-synth:
 	$(TILE_ORFS) synth
 
+# ORFS has no rule for the floorplan's first SDC, so the floorplan goes first.
 tile-gp:
+	$(TILE_ORFS) floorplan
 	$(TILE_ORFS) $(CURDIR)/$(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-place:
@@ -83,6 +85,7 @@ top-synth:
 	$(TOP_ORFS) synth
 
 top-gp:
+	$(TOP_ORFS) floorplan
 	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb
 
 top-place:

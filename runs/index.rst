@@ -31,6 +31,28 @@ below the table give the cause and fix of each run.
      - not run
      - 3,965
      - 31,048
+   * - tile-2
+     - ``vfma_tile``
+     - b13a936
+     - detailed route (running)
+     - see tile-2
+     - see tile-2
+     - see tile-2
+     - see tile-2
+     - see tile-2
+     - see tile-2
+     - see tile-2
+   * - top-1
+     - ``vfma_top``
+     - 0045438, without the tile reset register
+     - placement, ideal clocks
+     - −328.1
+     - −4,610
+     - 162 violations, no hold repair yet
+     - not run
+     - not run
+     - 14 tiles and 17,506 own cells
+     - 17,506 own, 14,040 taps
 
 Records
 -------
@@ -40,3 +62,4 @@ Records
    tile-1
    lanes
    function-1
+   top-1
