@@ -261,6 +261,22 @@ def check_tile(args, settings):
     while block.findBTerm(f"scan_in[{len(bits)}]") is not None:
         bits.append(len(bits))
     check_chains(block, bits, "tile")
+    check_supplies(block, "tile")
+
+
+def check_supplies(block, level):
+    """Every supply pin of every cell and macro sits on a supply net of its own kind."""
+    wrong = []
+    for inst in block.getInsts():
+        for term in inst.getITerms():
+            kind = term.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = term.getNet()
+            if net is None or net.getSigType() != kind:
+                wrong.append(f"{inst.getName()}/{term.getMTerm().getName()}")
+    report(not wrong and bool(block.getInsts()), f"{level} supplies",
+           f"{len(wrong)} supply pins off their nets" + (": " + ", ".join(wrong[:6]) if wrong else ""))
 
 
 def driving_ports(net):

@@ -17,10 +17,14 @@ export SYNTH_SLANG_ARGS = -y $(PROJECT_ROOT)/rtl --libext .sv
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/vfma_tile.sdc
 export TILE_SDC         = $(SDC_FILE)
 
-# Only the tile's own file is named above, so a change in any unit has to
-# restart synthesis through this extra prerequisite.
+# Only the tile's own file is named above, so a change in any of its units has
+# to restart synthesis through this extra prerequisite. The list is the tile's
+# design file list, and the top's own modules stay out of it.
+TILE_UNITS = vfma_tile vfma_tile_control vfma_clock_gate vfma_unpack vfma_multiplier \
+  vfma_multiplier_compressor vfma_prefix_adder vfma_aligner vfma_adder vfma_leading_zeros \
+  vfma_lza vfma_normalizer vfma_rounder
 $(or $(WORK_HOME),.)/results/asap7/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/1_1_yosys_canonicalize.rtlil: \
-  $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+  $(foreach unit,$(TILE_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
 
 # Cells
 # The platform assigns its own list after this file, so only override sets ours.
@@ -44,6 +48,7 @@ export MAX_ROUTING_LAYER  = M6
 # Placement
 export PLACE_DENSITY                 = 0.65
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/scripts/supply_connect.tcl
 
 # Clock tree
 # Trial trees on the placed tile, latency at SS with the 5% derates:
