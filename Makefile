@@ -14,19 +14,21 @@ TOP_RESULTS  := $(TOP_WORK)/results/asap7/vfma_top/base
 # DONT_USE_CELLS with a plain assignment, so the list goes on make's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's own steps must run one at a time: its floorplan SDC is a side product
+# with no rule, which a parallel make asks for before it exists.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(CURDIR)/$(TILE_WORK) \
   DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(CORES)
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-  NUM_CORES=$(CORES)
+  NUM_CORES=$(CORES) $(TOP_TILE_VIEWS)
 
 SIGNOFF_FUNCTION := lock,design,bench,mutants
 
 .PHONY: test vectors model-test selftest selftest-full function function-tile function-top \
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
         top-synth top-gp top-place top-cts top-route top-final \
-        early early-tile early-top tile-feed floorplan-check own-checks signoff views clean
+        early early-tile early-top tile-early-views tile-feed floorplan-check own-checks signoff views clean
 
 # CI: the README's test command. Run it with make -j4: the sign-off function
 # checks of both levels, the tile flow and the top's synthesis go side by side.
@@ -62,9 +64,7 @@ function-top:
 tile-synth:
 	$(TILE_ORFS) synth
 
-# ORFS has no rule for the floorplan's first SDC, so the floorplan goes first.
 tile-gp:
-	$(TILE_ORFS) floorplan
 	$(TILE_ORFS) $(CURDIR)/$(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-place:
@@ -85,7 +85,6 @@ top-synth:
 	$(TOP_ORFS) synth
 
 top-gp:
-	$(TOP_ORFS) floorplan
 	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb
 
 top-place:
@@ -104,13 +103,27 @@ top-final:
 tile-feed:
 	$(PYTHON) scripts/feed_points.py $(TOP_WORK)/tile_feed_points.txt signoff/vfma_tile_feed.toml
 
+# The tile's abstract at global placement, for the top's synthesis in CI,
+# where no routed tile exists. The top then reads TOP_TILE_VIEWS.
+TILE_EARLY := build/flow/tile_early
+
+tile-early-views: tile-gp
+	mkdir -p $(TILE_EARLY)/results $(TILE_EARLY)/views
+	cp $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_EARLY)/results/
+	$(TILE_ORFS) ABSTRACT_SOURCE=3_3_place_gp RESULTS_DIR=$(CURDIR)/$(TILE_EARLY)/results \
+	  LOG_DIR=$(CURDIR)/$(TILE_EARLY)/logs REPORTS_DIR=$(CURDIR)/$(TILE_EARLY)/reports do-generate_abstract
+	ln -sf ../results/vfma_tile_slow.lib $(TILE_EARLY)/views/vfma_tile_ss.lib
+	ln -sf ../results/vfma_tile_slow.lib $(TILE_EARLY)/views/vfma_tile_tt.lib
+	ln -sf ../results/vfma_tile_fast.lib $(TILE_EARLY)/views/vfma_tile_ff.lib
+
 # Constraints and taps before routing, every level
 early: early-tile early-top
 
 early-tile: tile-gp
 	signoff run signoff/vfma_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(CORES)
 
-early-top: top-synth
+early-top: tile-early-views
+	$(MAKE) top-synth TOP_TILE_VIEWS="TILE_RESULTS=$(CURDIR)/$(TILE_EARLY)/results TILE_VIEWS=$(CURDIR)/$(TILE_EARLY)/views"
 	signoff run signoff/vfma_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CORES)
 
 # Floorplan and scan targets on the placed tile and the flow settings
