@@ -40,9 +40,11 @@ set_load 10 $data_outputs
 # Port drivers
 # The timing views for the top are written with TILE_TIMING_MODEL set and no
 # drivers, because write_timing_model would add the clock driver to every arc.
-# In the top, core_clk comes from the column tap's BUFx16f_ASAP7_75t_SL.
+# In the top, core_clk comes from a column tap's BUFx16f_ASAP7_75t_SL. Sign-off
+# takes no port driver above drive 8, so the tile is timed with the x8 buffer,
+# which is the weaker, safer model.
 if {![info exists ::env(TILE_TIMING_MODEL)]} {
-  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports core_clk]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 }
 

@@ -34,14 +34,14 @@ below the table give the cause and fix of each run.
    * - tile-2
      - ``vfma_tile``
      - b13a936
-     - detailed route (running)
-     - see tile-2
-     - see tile-2
-     - see tile-2
-     - see tile-2
-     - see tile-2
-     - see tile-2
-     - see tile-2
+     - GDS and views
+     - +2.2
+     - 0
+     - +6.0
+     - 0 (after two extra iterations)
+     - 0 (router)
+     - 3,893
+     - 30,667
    * - top-1
      - ``vfma_top``
      - 0045438, without the tile reset register
@@ -62,4 +62,5 @@ Records
    tile-1
    lanes
    function-1
+   tile-2
    top-1

@@ -5,8 +5,8 @@ set saved_stage $::env(TILE_SLACK_STAGE)
 load_design $saved_stage.odb $saved_stage.sdc
 
 # Parasitics
-# The routed tile is read with its extracted SPEF at each corner, since a
-# single read_spef annotates only the first.
+# The routed tile's SPEF is read once per corner. Read once without a corner,
+# it left hold at FF 2 ps off.
 set spef $::env(RESULTS_DIR)/$saved_stage.spef
 if {[file exists $spef]} {
   set_propagated_clock [all_clocks]
@@ -41,20 +41,24 @@ dict set stage_pins "scan enable" [get_pins -hierarchical */SE]
 
 set report_name $::env(REPORTS_DIR)/stage_slack_$saved_stage.txt
 set report [open $report_name w]
-puts $report [format "%-20s %9s %9s %9s  %s" cycle endpoints "setup/ps" "hold/ps" "worst setup path"]
+puts $report [format "%-20s %9s %9s %9s  %s" cycle endpoints "setup/ps" "hold/ps" "worst setup endpoint"]
 foreach group [lsort [dict keys $stage_pins]] {
   set pins [dict get $stage_pins $group]
+
+  # Path ends live only until the next search, so each is read at once.
+  set setup "-"
+  set end "no path"
   set path [find_timing_paths -to $pins -path_delay max -scenes slow -group_path_count 1]
-  set hold_path [find_timing_paths -to $pins -path_delay min -scenes fast -group_path_count 1]
-  set hold_slack [expr {$hold_path eq "" ? "-" : [format %.1f [get_property $hold_path slack]]}]
-  if {$path eq ""} {
-    puts $report [format "%-20s %9d %9s %9s  %s" $group [llength $pins] - $hold_slack "no path"]
-    continue
+  if {$path ne ""} {
+    set setup [format %.1f [get_property $path slack]]
+    set end [get_full_name [get_property $path endpoint]]
   }
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  puts $report [format "%-20s %9d %9.1f %9s  %s -> %s" $group [llength $pins] \
-    [get_property $path slack] $hold_slack $start $end]
+  set hold "-"
+  set path [find_timing_paths -to $pins -path_delay min -scenes fast -group_path_count 1]
+  if {$path ne ""} {
+    set hold [format %.1f [get_property $path slack]]
+  }
+  puts $report [format "%-20s %9d %9s %9s  %s" $group [llength $pins] $setup $hold $end]
 }
 
 # Cycle 1 from the input ports alone, which carry the top's wire
@@ -64,8 +68,8 @@ if {[dict exists $stage_pins "cycle 1"]} {
     -path_delay max -scenes slow -group_path_count 1]
 }
 if {$path ne ""} {
-  puts $report [format "%-20s %9s %9.1f %9s  %s -> %s" "in_* to s1" "" [get_property $path slack] "" \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $report [format "%-20s %9s %9.1f %9s  %s" "in_* to s1" "" [get_property $path slack] "" \
+    [get_full_name [get_property $path endpoint]]]
 }
 
 # Clock arrival at the flops, late edge at SS with the derates
