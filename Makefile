@@ -78,7 +78,10 @@ tile-route:
 
 tile-final:
 	$(TILE_ORFS) finish
-	$(TILE_ORFS) generate_abstract
+
+# Abstract LEF and one Liberty view per corner, each from its own session
+tile-views: tile-final
+	CORES=$(CORES) bash flow/tile/views.sh
 
 # Top flow, on the tile's views
 top-synth:
@@ -130,11 +133,46 @@ early-top: tile-early-views
 floorplan-check: tile-gp
 	$(PYTHON) scripts/check_floorplan.py --tile $(TILE_RESULTS)/3_3_place_gp.odb
 
-# The whole build from a clean checkout, then the full sign-off of each level
-signoff: tile-final top-final
-	signoff run signoff/vfma_tile.toml -j $(CORES) || true
-	signoff run signoff/vfma_top.toml -j $(CORES) || true
-	$(MAKE) own-checks
+# The own checks on the final databases of both levels
+TILE_FINAL := $(TILE_RESULTS)/6_final
+TOP_FINAL  := $(TOP_RESULTS)/6_final
+FLAT := -top $(TOP_FINAL).v -tile $(TILE_FINAL).v -sdc constraints/vfma_top.sdc \
+  -top_spef $(TOP_FINAL).spef -tile_spef $(TILE_FINAL).spef
+
+own-checks:
+	scripts/check_fanout.tcl $(TILE_FINAL).odb
+	scripts/check_vt_mix.tcl $(TILE_FINAL).odb
+	scripts/check_vt_mix.tcl $(TOP_FINAL).odb
+	scripts/check_chains.tcl $(TILE_FINAL).odb
+	scripts/check_chains.tcl $(TOP_FINAL).odb
+	bash scripts/scan_shift.sh $(TILE_FINAL).odb
+	bash scripts/scan_shift.sh $(TOP_FINAL).odb
+	bash scripts/four_state.sh
+	scripts/clock_latency.tcl $(FLAT)
+	scripts/flat_timing.tcl $(FLAT) -report_dir build/checks/flat_timing
+
+# The whole build from a clean checkout, then the full sign-off of each level.
+# Every step runs, so that one run shows every miss; make fails at the end if any did.
+signoff: tile-views
+	$(MAKE) top-final tile-feed
+	status=0; \
+	signoff run signoff/vfma_tile.toml -j $(CORES) || status=1; \
+	signoff run signoff/vfma_top.toml -j $(CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# Hand-off views of both levels
+views: signoff
+	mkdir -p build/views
+	cp $(TOP_FINAL).gds build/views/vfma_top.gds
+	cp $(TILE_FINAL).gds build/views/vfma_tile.gds
+	cp $(TOP_FINAL).v build/views/vfma_top.v
+	cp $(TILE_FINAL).v build/views/vfma_tile.v
+	cp $(TOP_FINAL).spef build/views/vfma_top.spef
+	cp $(TILE_FINAL).spef build/views/vfma_tile.spef
+	cp constraints/vfma_top.sdc build/views/vfma_top.sdc
+	$(TOP_ORFS) generate_abstract
+	cp $(TOP_RESULTS)/vfma_top.lef build/views/vfma_top.lef
 
 clean:
 	rm -rf build/flow build/signoff

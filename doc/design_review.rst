@@ -65,7 +65,7 @@ plan and the requirements.
      - Insertion budget misses the tap-to-tile segment, and a 260 ps tile tree puts the farthest flop at 600 ps.
      - serious
      - 300 ps trunk, 40 ps tap to tile pin, 220 ps in the tile, band registers padded, tile share checked by a trial tree.
-     - run tile-1: 275 to 350 ps, redesigned to 177 to 230 ps (tile-2); the top's first trunk reached its taps at 372 to 386 ps against 300, so the cap is still open (signoff/pending, flat_clock_latency)
+     - run tile-1: 275 to 350 ps; redesigned in run tile-2 to 198 to 226 ps routed; the top's first trunk reached its taps at 372 to 386 ps against 300 (run top-1), so the cap is still open (signoff/pending, flat_clock_latency)
    * - R11
      - Data registers used as selects (shift amounts, anticipated counts, sum sign, Booth digits) reach about 160 cell inputs.
      - moderate
