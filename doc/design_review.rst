@@ -85,4 +85,4 @@ plan and the requirements.
      - The drop along the tile's M6 straps is counted at neither level when the tile is fed over its whole straps and the top ends at the tile pins (1.0% + 2.0% + 0.5% against 3%).
      - moderate
      - The top's floorplan script fixes where its M7 segments cross each tile, and the tile's drop analysis is fed only at those points.
-     - the top's floorplan script writes the crossing points and the CI check holds the M7 straps to them; the tile's IR check fed at those points is still to run (first full pass)
+     - the top's floorplan script writes the crossing points and the CI check holds the M7 straps to them; the tile's sign-off IR check, fed only at those 152 points per rail, gives 0.36% (2.5 mV) on the routed tile (run tile-2)

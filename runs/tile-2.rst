@@ -109,10 +109,23 @@ still has about 100 ps more than the others.
 
 The core is 66.096 by 99.360 um (die 68.256 by 101.520), 60% used at the end.
 
+Power and IR
+------------
+
+Sign-off's power and ir checks ran on this GDS (``--only power,ir``), with the
+tile fed only at the 152 points per rail where the top's M7 straps cross its
+M6 supply pins::
+
+    figures: power_mw=14.545
+    ir_drop_pct 0.36, ir_drop_mv 2.5
+    note: static, with ideal supplies: VDD at the 152 points of power.sources; VSS at the 152 points of power.sources
+
+The drop is well inside the tile's 1% share.
+
 Not run or not checked
 ----------------------
 
-The full sign-off command on this GDS (the tile's configuration then lacked
+The rest of the full sign-off command on this GDS (the tile's configuration then lacked
 its port entries, which the early run flagged and which were added), the
 clock slew limits, equivalence, and the gate-clone patch. Worst hold of
 +6 ps is under the flow's 10 ps margin, and flat timing across both levels is

@@ -34,7 +34,7 @@ signoff/pending lists every check still open.
 | SLVT share | at most 35% | 8.2% (tile) | tile-2 |
 | Register fanout in a tile | at most 64 | worst 61 | scripts/check_fanout.tcl, b13a936 |
 | Scan chains | none over 300 | tile 10 × 267/268, top 20, longest 214 | tile-2, top-1 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | not run | |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.36% (2.5 mV), fed only at the top's M7 crossings; top not run | sign-off power and ir, tile, 3c73549 |
 | Mutants caught | 85% and 70% | tile 100% and 90%, top 93.3% and 80.0% | function-1, b13a936 |
 | Coverage | 90% of lines and branches | top 100% and 98.8%, tile passed | function-1, b13a936 |
 
@@ -48,7 +48,7 @@ signoff/pending lists every check still open.
 | Testbenches | top 12 runs and tile 7 runs pass under sign-off's bench check |
 | Tile flow | routed, filled GDS, LEF and SS/TT/FF Liberty |
 | Top flow | placed on the tile's abstract; clock tree, routing and GDS to come |
-| Full sign-off, either level | not run |
+| Full sign-off, either level | not run; the tile's power (14.5 mW on the workload at TT) and IR checks pass |
 | Own checks | fanout, Vt share, chains, scan shift and four-state pass; flat timing, flat latency and the top's scan shift wait for routed databases |
 
 ## Tools
