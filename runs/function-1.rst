@@ -44,6 +44,14 @@ the vectors. The directed vectors then gained a rotated class: sixteen lane
 cases with the addend from one place below the product to past the window,
 each shown in every lane over sixteen operations, in every format and in
 four rounding and negation variants (192 operations). The tile bench passes
-on it. Whether it catches mutants 11 and 24 is shown by the next mutant run.
+on it. The next mutant run (the CI run of commit 3c73549, 1,865 s at eight
+cores) drew the same mutants and both still survived. For mutant 24 we see
+why: in binary64 the addend starts at bit 110 of the window, so shifts below
+64 places never bring data down to bit 21 before the 64-place level, and in
+the narrow formats region 0's window is only 28 bits wide. No input seems to
+reach that bit at that level, which makes the mutant equivalent, but the
+sign-off proof did not finish and we have not proved it ourselves, so it
+stays listed. Mutant 11 (a node of element 0's trailing-zero count in lane
+12) has not been analysed.
 
 Not run: gate-level simulation, which needs the final netlists.
