@@ -11,19 +11,8 @@ if {$design eq "" || ![file readable $design]} {
   puts "FAIL vt_mix input '$design' is missing"
   exit 1
 }
-suppress_message ODB 227
-suppress_message ODB 394
-if {[string match *.def $design]} {
-  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  read_def $design
-} else {
-  read_db $design
-}
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] read_layout.tcl]
+set block [read_layout $design]
 
 # Cells by flavour
 # Fill, tap and decap cells are left out, and so are hardened blocks, whose
