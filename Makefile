@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   NUM_CORES=$(CORES) $(TOP_TILE_VIEWS)
 
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test vectors model-test selftest selftest-full function function-tile function-top \
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
@@ -136,8 +136,12 @@ floorplan-check: tile-gp
 # The own checks on the final databases of both levels
 TILE_FINAL := $(TILE_RESULTS)/6_final
 TOP_FINAL  := $(TOP_RESULTS)/6_final
-FLAT := -top $(TOP_FINAL).v -tile $(TILE_FINAL).v -sdc constraints/vfma_top.sdc \
-  -top_spef $(TOP_FINAL).spef -tile_spef $(TILE_FINAL).spef
+# Flat timing reads the netlists and parasitics that sign-off extracted. The kit
+# has one set of RC rules, so the SS extraction serves the FF jobs too.
+TILE_SIGNOFF := build/signoff/vfma_tile
+TOP_SIGNOFF  := build/signoff/vfma_top
+FLAT := -top $(TOP_SIGNOFF)/layout/final.v -tile $(TILE_SIGNOFF)/layout/final.v -sdc constraints/vfma_top.sdc \
+  -top_spef $(TOP_SIGNOFF)/parasitics/SS.spef -tile_spef $(TILE_SIGNOFF)/parasitics/SS.spef
 
 own-checks:
 	scripts/check_fanout.tcl $(TILE_FINAL).odb

@@ -63,3 +63,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["out_flags[3]", "out_flags[8]", "out_flags[13]", "out_flags[18]"]
+reason = "the divide-by-zero flag of each element, which a fused multiply-add never raises"
