@@ -4,16 +4,16 @@
 
 rtl=${1:-rtl}
 work=build/checks/four_state/$(echo "$rtl" | tr / _)
-lanes=$(sed -n 's/^export LANES *?*= *\([0-9]*\).*/\1/p' flow/top/config.mk)
+lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' "$rtl/vfma_top.sv")
 if [ ! -d "$rtl" ] || [ -z "$lanes" ]; then
-  echo "FAIL four_state no RTL in '$rtl' or no LANES in flow/top/config.mk"
+  echo "FAIL four_state no RTL in '$rtl' or no LANES in its vfma_top.sv"
   exit 1
 fi
 mkdir -p "$work"
 
 # Build
 # Icarus elaborates the generate scopes of every tile copy against those of all
-# the others, so the 16-lane top takes about half an hour to build.
+# the others, so the 14-lane top takes about 40 minutes to build.
 if ! timeout 3600 iverilog -g2012 -o "$work/sim.vvp" -s vfma_four_state_tb -P vfma_four_state_tb.LANES="$lanes" \
     tb/models/ICGx1_ASAP7_75t_L.sv "$rtl"/*.sv tb/vfma_four_state_tb.sv >"$work/build.log" 2>&1; then
   cat "$work/build.log"
