@@ -7,7 +7,7 @@ set db [ord::get_db]
 
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_SL
-set repeater_spacing 200.0
+set repeater_spacing 120.0
 
 # Trunk wires get double width and spacing on the layers they run on.
 create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
@@ -74,37 +74,94 @@ set tap_nets {}
 branch $root $taps 1 $middle_y
 
 # Every sink moves to the tap of the nearest column. The tile clock pins stay on
-# the tap net itself, and the registers and clock gates go behind a buffer of
-# their own, so that the tree builder sees only them and the tile pins keep the
-# shortest path. The two sides are balanced after the tree.
-set register_nets {}
-foreach tap $tap_nets {
-  lassign $tap tap_x tap_net
-  set name [string map {_clock {}} [$tap_net getName]]_regs
-  dict set register_nets [$tap_net getName] [add_buffer $name $tap_buffer $tap_x [expr {$middle_y + 1.0}] $tap_net]
-}
-foreach sink $sinks {
-  set box [[$sink getInst] getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+# the tap net itself. The registers and clock gates go behind one buffer for the
+# north half and one for the south half of each column, placed in the column's
+# channel at the height of their sinks, so that the tree builder sees only them
+# and the tile pins keep the shortest path. The two sides are balanced after
+# the tree.
+proc nearest_tap {tap_nets x gap tile_width} {
   set best ""
   foreach tap $tap_nets {
     lassign $tap tap_x tap_net
     set distance [expr {abs($x - ($tap_x + $gap / 2.0 + $tile_width / 2.0))}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $tap_net
+      set best $tap
       set best_distance $distance
     }
   }
-  if {![[[$sink getInst] getMaster] isBlock]} {
-    set best [dict get $register_nets [$best getName]]
+  return $best
+}
+# Clock gates sit where the placer left them, near their enable logic and up to
+# 300 um from their registers. Each moves to the centre of its registers, so that
+# it joins the tap of their column and its tree stays local.
+foreach sink $sinks {
+  set inst [$sink getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach term [$gated getITerms] {
+    if {![$term isInputSignal]} continue
+    set box [[$term getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  $sink disconnect
-  $sink connect $best
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+
+set groups {}
+foreach sink $sinks {
+  set box [[$sink getInst] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set tap [nearest_tap $tap_nets $x $gap $tile_width]
+  if {[[[$sink getInst] getMaster] isBlock]} {
+    dict lappend groups [list $tap tile] $sink
+  } else {
+    dict lappend groups [list $tap [expr {$y > $middle_y ? "north" : "south"}]] [list $sink $y]
+  }
+}
+set register_nets {}
+set trunk_cells [lmap inst [$block getInsts] {
+  expr {[string match core_clk_* [$inst getName]] ? $inst : [continue]}
+}]
+dict for {key members} $groups {
+  lassign $key tap side
+  lassign $tap tap_x tap_net
+  if {$side eq "tile"} {
+    foreach sink $members {
+      $sink disconnect
+      $sink connect $tap_net
+    }
+    continue
+  }
+  set ys [lmap member $members {lindex $member 1}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set name [string map {_clock {}} [$tap_net getName]]_$side
+  set net [add_buffer $name $tap_buffer $tap_x $y $tap_net]
+  lappend register_nets $net
+  lappend trunk_cells [$block findInst $name]
+  foreach member $members {
+    set sink [lindex $member 0]
+    $sink disconnect
+    $sink connect $net
+  }
+}
+
+# The trunk cells are legalized once and then fixed, because the middle channel
+# is full of bus repeaters and a later legalization moved the register buffers
+# of two taps by over 100 um.
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
 }
 
 # Trees below the taps and under every clock gate. Without the list the tree
 # builder would buffer the trunk again, and a gated net left out gets no tree.
-set clock_nets [lmap net [dict values $register_nets] {$net getName}]
+set clock_nets [lmap net $register_nets {$net getName}]
 lappend clock_nets [[[$block findBTerm axi_clk] getNet] getName]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -70,11 +70,15 @@ export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/wire_rc.tcl
 export CTS_SNAPSHOTS          = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
-# Clock insertion inside the tile at SS, from the tile's own tree (budget 220 ps)
-export TILE_CLOCK_INSERTION_PS ?= 220
+# Clock insertion inside the tile at SS: the routed tile gave 198 to 226 ps, and
+# the top balances its registers to the middle of that range
+export TILE_CLOCK_INSERTION_PS ?= 212
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 
 # Routing: signals M2 to M7, M8 and M9 for power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -5,107 +5,99 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Late arrival of a rising edge at a pin, in ps at the slow corner
-proc slow_arrival {pin} {
-  sta::worst_slack_cmd max
+# Late arrival of a clock's rising edge at a pin, in ps at the slow corner
+proc slow_arrival {pin {clock core_clk}} {
   dict for {key time} [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise max] {
-    if {[lindex $key 1] eq "slow"} {
+    if {[lindex $key 0] eq $clock && [lindex $key 1] eq "slow"} {
       return [expr {$time * 1e12}]
     }
   }
-  error "cts_repair: no clock arrives at $pin"
+  return ""
 }
 
-# Tap whose register branch clocks a register, found by walking up its clock net
-proc register_tap {term} {
-  upvar #0 tap_of_net tap_of_net
-  set net [$term getNet]
-  set walked {}
-  while {$net ne "NULL" && ![info exists tap_of_net($net)]} {
-    lappend walked $net
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      set tap_of_net($net) ""
-      break
-    }
-    if {[regexp {^core_clk_tap_(\d+)_regs$} [$driver getName] -> tap]} {
-      set tap_of_net($net) $tap
-      break
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set pin [$driver findITerm $input]
-    set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
-  }
-  set tap [expr {$net ne "NULL" && [info exists tap_of_net($net)] ? $tap_of_net($net) : ""}]
-  foreach net $walked {
-    set tap_of_net($net) $tap
-  }
-  return $tap
+# Pin objects one name at a time, because a list of escaped names is quoted again
+proc pin_objects {names} {
+  return [lmap name $names {get_pins $name}]
 }
 
-# Tile and register balance per tap
-# The tile flops sit behind the tile's own insertion delay, so each tap's
-# register branch is padded until its mean latency meets the tile pins' arrival
-# plus that delay, or the tile branch when the registers arrive later.
-set tile_insertion $::env(TILE_CLOCK_INSERTION_PS)
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Tile pin balance
+# Each column's tap drives its two tile clock pins directly. Pins that arrive
+# early are padded one at a time up to the latest, so that every tile's flops
+# see the same insertion.
 set block [ord::get_db_block]
-array unset ::tap_of_net
-set members {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  set tap [register_tap [sta::sta_to_db_pin $pin]]
-  if {$tap ne ""} {
-    dict lappend members $tap [get_full_name $pin]
-  }
-}
+set pad_cell BUFx4_ASAP7_75t_SL
+sta::worst_slack_cmd max
 set tile_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set driver [lindex [lmap term [[[$inst findITerm core_clk] getNet] getITerms] {
-      expr {[$term isOutputSignal] ? [[$term getInst] getName] : [continue]}
-    }] 0]
-    if {[regexp {^core_clk_tap_(\d+)$} $driver -> tap]} {
-      dict lappend tile_pins $tap "[get_full_name [get_cells -quiet [$inst getName]]]/core_clk"
-    }
+    lappend tile_pins "[$inst getName]/core_clk"
   }
 }
-for {set round 0} {$round < 16} {incr round} {
+set latest [tcl::mathfunc::max {*}[lmap pin $tile_pins {slow_arrival $pin}]]
+set tile_pads 0
+for {set round 0} {$round < 8} {incr round} {
   set padded 0
-  dict for {tap pins} $members {
-    if {![dict exists $tile_pins $tap]} continue
-    set registers [tcl::mathop::/ [tcl::mathop::+ {*}[lmap pin $pins {slow_arrival $pin}]] [llength $pins]]
-    set tiles [tcl::mathop::/ [tcl::mathop::+ {*}[lmap pin [dict get $tile_pins $tap] {slow_arrival $pin}]] \
-      [llength [dict get $tile_pins $tap]]]
-    set offset [expr {$registers - ($tiles + $tile_insertion)}]
-    if {abs($offset) < 15.0} continue
-    if {$offset < 0} {
-      set loads [get_pins core_clk_tap_${tap}_regs/A]
-    } else {
-      set loads [get_pins [dict get $tile_pins $tap]]
-    }
-    set net [get_nets -of_objects [lindex $loads 0]]
-    set box [[[ord::get_db_block] findInst core_clk_tap_${tap}_regs] getBBox]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_full_name $net] -load_pins $loads \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]] \
-      -buffer_name core_clk_tap_${tap}_pad_$round
+  foreach pin $tile_pins {
+    if {$latest - [slow_arrival $pin] < 15.0} continue
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin] -buffer_name core_clk_tile_pad_${round}_$padded
     incr padded
   }
+  incr tile_pads $padded
   if {!$padded} break
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
-dict for {tap pins} $members {
-  if {![dict exists $tile_pins $tap]} continue
-  set arrivals [lmap pin $pins {slow_arrival $pin}]
-  utl::info FLW 744 [format "Tap %s: registers %.0f to %.0f ps (mean %.0f), tile pins %s ps, tile flops about %s ps at SS" \
-    $tap [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-    [join [lmap pin [dict get $tile_pins $tap] {format %.0f [slow_arrival $pin]}] /] \
-    [join [lmap pin [dict get $tile_pins $tap] {format %.0f [expr {[slow_arrival $pin] + $tile_insertion}]}] /]]
+set tile_arrivals [lmap pin $tile_pins {slow_arrival $pin}]
+set target [expr {[mean $tile_arrivals] + $::env(TILE_CLOCK_INSERTION_PS)}]
+utl::info FLW 744 [format "core_clk tile pins %.0f to %.0f ps after %d pads, tile flops about %.0f ps at SS" \
+  [tcl::mathfunc::min {*}$tile_arrivals] [tcl::mathfunc::max {*}$tile_arrivals] $tile_pads $target]
+
+# Register balance
+# The top's registers hang under clock gates and leaf buffers of uneven depth.
+# Each leaf net whose registers arrive early is padded by one buffer a round
+# until it meets the tile flops' insertion. Late leaves stay as built.
+proc core_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isSequential] || [string match ICG* $master]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    dict lappend leaves [[$clock getNet] getName] "[$inst getName]/CLK"
+  }
+  return $leaves
 }
+set pads 0
+for {set round 0} {$round < 10} {incr round} {
+  set padded 0
+  dict for {net pins} [core_leaves] {
+    set arrivals [lmap pin $pins {slow_arrival $pin}]
+    if {[lsearch $arrivals ""] >= 0 || $target - [mean $arrivals] < 15.0} continue
+    set cell [expr {[llength $pins] > 12 ? "BUFx8_ASAP7_75t_SL" : $pad_cell}]
+    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [pin_objects $pins] -buffer_name core_clk_leaf_pad_${round}_$padded
+    incr padded
+  }
+  incr pads $padded
+  if {!$padded} break
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+set arrivals {}
+dict for {net pins} [core_leaves] {
+  foreach pin $pins {
+    set arrival [slow_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+}
+set late [llength [lmap arrival $arrivals {expr {$arrival > $target + 50.0 ? 1 : [continue]}}]]
+utl::info FLW 745 [format "core_clk registers %.0f to %.0f ps (mean %.0f) after %d leaf pads, %d more than 50 ps after the tile flops" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals] $pads $late]
 
 # axi_clk tree balance
 # The axi_clk tree is small and arrives well before core_clk at the register
@@ -135,7 +127,16 @@ utl::info FLW 741 [format "axi_clk: %d pad buffers, mean latency %.1f ps against
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# The clock gates moved to their registers, so their enable nets are long and
+# unbuffered until the design is repaired again.
+repair_design_helper
+
+# Input ports must hold at a minimum delay of 0 into the band registers a few
+# microns below their pins, which takes a delay of 30 to 80 ps on each of about
+# 3,000 endpoints. The kit's hold cells serve that with far fewer instances than
+# buffers, so they are freed for this repair.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -max_buffer_percent 50
 
 detailed_placement
 check_placement -verbose
