@@ -287,11 +287,14 @@ Clocks
 ------
 
 ``core_clk`` enters on the west edge at mid-height, runs along the middle
-channel on M6 to a root at the die centre, and reaches one tap per column
-through a balanced H-tree, horizontal on M6 and vertical on M7, with
+channel on M6 to a root midway between the outer taps, and reaches one tap per
+column through a balanced tree, horizontal on M6 and vertical on M7, with
 double-width wires and SLVT buffers. Each tap drives its column's two tile
-clock pins and the band registers above and below. The band registers are
-padded so that they arrive within the skew window of the tile flops.
+clock pins directly and, through one buffer for each band, the registers and
+clock gates above and below. Every clock gate is placed at the centre of its
+registers, so that its gated tree stays within its column. After the tree,
+early tile pins are padded to the latest one, and early register groups to the
+tile flops' insertion, so that all flops of both levels fall in one window.
 ``axi_clk`` has its own small tree, balanced to the core tree's latency at the
 register bank.
 
@@ -353,3 +356,7 @@ control output is unknown after reset, flat timing across both levels, the
 flat clock insertion and skew, tile utilization, the SLVT share, register
 fanout in the tile, scan chain lengths, and the floorplan and scan targets
 checked in CI.
+
+The RTL is frozen at commit 0e046f1, the last that changed rtl/. A later RTL
+change needs a reason from a report, a review row or a failing test, and is
+listed here with that reason. None has been made.

@@ -53,6 +53,31 @@ below the table give the cause and fix of each run.
      - not run
      - 14 tiles and 17,506 own cells
      - 17,506 own, 14,040 taps
+   * - tile-2 sign-off
+     - ``vfma_tile``
+     - b13a936
+     - full sign-off, both modes, SS/TT/FF
+     - +2.2
+     - 0
+     - +6.5
+     - 0
+     - 0 judged (10,465 markers in stock-block rule classes, 36 of 77 windows)
+     - 3,893
+     - 30,667
+   * - top-2
+     - ``vfma_top``
+     - 0e046f1
+     - GDS, full sign-off, both modes, SS/TT/FF
+     - −138.3 (sign-off, SS)
+     - −596 (12 endpoints)
+     - −16.1 (SS), −10.9 (FF)
+     - 0
+     - 0 (router); sign-off deck not finished
+     - 14 tiles and 3,801 own
+     - 27,742 own, 14,040 taps
+
+The tile's row from its sign-off run gives sign-off's extracted figures; the
+other rows give the flow's own timing at the stage reached.
 
 Records
 -------
@@ -64,3 +89,4 @@ Records
    function-1
    tile-2
    top-1
+   top-2
