@@ -163,10 +163,15 @@ levels, with the tile's parasitics on each of its 14 copies::
     FAIL clock_latency insertion delay 599.9 ps at u_decode.s0_lane_enable[0]$_DFF_P_/CLK (limit 595 ps)
     FAIL clock_latency skew 119.7 ps over 41582 registers of both levels (limit 100 ps, 173.3 ps with derates)
     FAIL flat_timing setup func SS worst slack -148.9 ps, total -4069.4 ps, 241 endpoints failing, 14 tiles, parasitics read (op_lane_mask[13] to lane[13].u_operand_gate.u_icg/ENA)
+    FAIL flat_timing hold func FF worst slack -13.8 ps, total -89.6 ps, 14 endpoints failing, 14 tiles, parasitics read (scan_in[53] to lane[5].u_tile/u_unpack.g_element_register[2].s1_exponent_a_element[4]$_DFF_P_)
 
 Every tile flop is under the cap (515.8 to 583.8 ps), and the top's registers
-miss it by 4.9 ps at decode's lane enables. The skew's ends are the register
-bank's ``axi_clk`` registers (480 ps) and the same decode registers (600 ps).
+miss it by 4.9 ps at decode's lane enables. Flat hold misses on scan inputs
+that reach a tile's first flops through its scan_in pins, as the top alone
+showed at the pins, and on three control pipeline registers (up to −9.7 ps)
+that the top alone passes; none of the ten worst paths starts inside a tile.
+The skew's ends are the register bank's ``axi_clk`` registers (480 ps) and the
+same decode registers (600 ps).
 
 What the misses need
 --------------------
@@ -189,6 +194,10 @@ Not run
 -------
 
 Sign-off's drc check on the top GDS, run on its own with four threads, had
-checked 76 of its 279 windows after an hour and did not end within the pass.
-The flat timing script's hold and shift jobs were still running when this record was written; their results follow in signoff/pending. The hand-off views of the top (its LEF and Liberty) were not written,
-and no ECO was run on the routed database.
+checked 76 of its 279 windows after 41 minutes and was stopped to free the
+machine for the CI check, so the top has no drc result yet. At that rate the
+whole deck takes about two and a half hours.
+The flat timing script's hold and shift jobs were still running when this
+record was written; their results follow in signoff/pending. The hand-off
+views of the top (its LEF and Liberty) were not written, and no ECO was run on
+the routed database.

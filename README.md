@@ -15,8 +15,9 @@ register bank, as a hard macro in ASAP7.
 tile passes the full `signoff run` in both modes at SS, TT and FF (run tile-2,
 SIGNOFF PASS). The top's first full run (run top-2) misses setup on the
 operation inputs that enable the stage 0 clock gates (−138 ps at SS), hold on
-a few scan inputs (−16 ps), the slew limit on 238 pins, and more; every miss
-stands in signoff/pending with its figure. The RTL is frozen at commit
+a few scan inputs (−16 ps), the slew limit on 238 pins, and more, and its
+drc deck has not yet run to the end; every miss stands in signoff/pending
+with its figure. The RTL is frozen at commit
 0e046f1.
 
 ## Targets and measured results
@@ -55,7 +56,7 @@ Figures of the top come from run top-2 (flow scripts of commit f34e752, RTL
 | RTL, both levels | complete, bit-exact on every vector file; frozen at 0e046f1 |
 | Testbenches | top 12 runs and tile 7 runs pass under sign-off's bench check, on RTL and on the routed netlists |
 | Tile | routed, filled GDS, LEF and SS/TT/FF Liberty; full sign-off passes (SIGNOFF PASS) |
-| Top | routed and filled GDS with no router violation; full sign-off run with the misses in signoff/pending |
+| Top | routed and filled GDS with no router violation; full sign-off run with the misses in signoff/pending, drc not finished |
 | Own checks | fanout, Vt share, chains, scan shift (both levels), four-state, flat timing and flat insertion run; their misses are in signoff/pending |
 
 ## Tools
