@@ -164,6 +164,8 @@ levels, with the tile's parasitics on each of its 14 copies::
     FAIL clock_latency skew 119.7 ps over 41582 registers of both levels (limit 100 ps, 173.3 ps with derates)
     FAIL flat_timing setup func SS worst slack -148.9 ps, total -4069.4 ps, 241 endpoints failing, 14 tiles, parasitics read (op_lane_mask[13] to lane[13].u_operand_gate.u_icg/ENA)
     FAIL flat_timing hold func FF worst slack -13.8 ps, total -89.6 ps, 14 endpoints failing, 14 tiles, parasitics read (scan_in[53] to lane[5].u_tile/u_unpack.g_element_register[2].s1_exponent_a_element[4]$_DFF_P_)
+    PASS flat_timing setup shift SS worst slack 1718.0 ps, total 0.0 ps, 0 endpoints failing, 14 tiles, parasitics read (axi_rst_n to s_axi_bvalid)
+    FAIL flat_timing hold shift FF worst slack -13.8 ps, total -89.6 ps, 14 endpoints failing, 14 tiles, parasitics read (scan_in[53] to lane[5].u_tile/u_unpack.g_element_register[2].s1_exponent_a_element[4]$_DFF_P_/SI)
 
 Every tile flop is under the cap (515.8 to 583.8 ps), and the top's registers
 miss it by 4.9 ps at decode's lane enables. Flat hold misses on scan inputs
@@ -196,8 +198,6 @@ Not run
 Sign-off's drc check on the top GDS, run on its own with four threads, had
 checked 76 of its 279 windows after 41 minutes and was stopped to free the
 machine for the CI check, so the top has no drc result yet. At that rate the
-whole deck takes about two and a half hours.
-The flat timing script's hold and shift jobs were still running when this
-record was written; their results follow in signoff/pending. The hand-off
-views of the top (its LEF and Liberty) were not written, and no ECO was run on
-the routed database.
+whole deck takes about two and a half hours. The hand-off views of the top
+(its LEF and Liberty) were not written, and no ECO was run on the routed
+database.

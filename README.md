@@ -17,8 +17,7 @@ SIGNOFF PASS). The top's first full run (run top-2) misses setup on the
 operation inputs that enable the stage 0 clock gates (−138 ps at SS), hold on
 a few scan inputs (−16 ps), the slew limit on 238 pins, and more, and its
 drc deck has not yet run to the end; every miss stands in signoff/pending
-with its figure. The RTL is frozen at commit
-0e046f1.
+with its figure. The RTL is frozen at commit 0e046f1.
 
 ## Targets and measured results
 
@@ -72,8 +71,8 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 checks on their bad inputs, sign-off's lock, design, bench, coverage and
 mutant checks on both levels, the tile flow through global placement, `signoff run --early`
 on both levels and the floorplan and scan check. CI runs it from `.ci/run`;
-it took about 35 minutes before coverage joined it, most of it the top's
-mutants, and coverage adds the top's 14 minutes beside them.
+on a fresh clone of commit 23750ef with an empty HOME it passed in 30
+minutes, most of it the top's mutants, with coverage beside them.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the full
 sign-off and the own checks. `make vectors` regenerates the test vectors from
