@@ -83,6 +83,11 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Resistance-aware layer assignment: in run top-4 the op_valid trunk's hops
+# were assigned to M2 (46 ohm/um) and lane 0's stage 0 gate enable missed by
+# 42.2 ps at global routing; with this setting on the same tree it passed by
+# 30.8 ps, and the worst path of the top read -5.5 ps.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

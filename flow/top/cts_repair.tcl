@@ -66,14 +66,14 @@ utl::info FLW 744 [format "core_clk tile pins %.0f to %.0f ps after %d pads, til
 
 # Pads each early group by one buffer a round, with the command pad, until the
 # mean arrival of its registers is within 15 ps of the target. groups returns a
-# dict of pin lists; the number of pads is returned.
-proc pad_to_target {rounds groups pad prefix} {
+# dict of pin lists; the number of pads is returned. Arrivals are those of clock.
+proc pad_to_target {rounds groups pad prefix {clock core_clk}} {
   upvar target target
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     set padded 0
     dict for {key pins} [$groups] {
-      set arrivals [lmap pin $pins {slow_arrival $pin}]
+      set arrivals [lmap pin $pins {slow_arrival $pin $clock}]
       if {[lsearch $arrivals ""] >= 0 || $target - [mean $arrivals] < 15.0} continue
       {*}$pad $key $pins ${prefix}_${round}_$padded
       incr padded
@@ -89,8 +89,10 @@ proc pad_to_target {rounds groups pad prefix} {
 # Register balance
 # The top's registers hang under clock gates and leaf buffers of uneven depth.
 # Each leaf net whose registers arrive early is padded by one buffer a round
-# until it meets the tile flops' insertion. Late leaves stay as built.
-proc core_leaves {} {
+# until it meets the tile flops' insertion. Late leaves stay as built. The
+# leaves of both clocks are listed; each padding pass reads one clock's
+# arrivals and skips the other's leaves, which have none.
+proc register_leaves {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -146,9 +148,9 @@ proc pad_leaf {cell net pins name} {
   set cell [expr {[llength $pins] > 12 ? "BUFx8_ASAP7_75t_SL" : $cell}]
   insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [pin_objects $pins] -buffer_name $name
 }
-set pads [pad_to_target 10 core_leaves [list pad_leaf $pad_cell] core_clk_leaf_pad]
+set pads [pad_to_target 10 register_leaves [list pad_leaf $pad_cell] core_clk_leaf_pad]
 set arrivals {}
-dict for {net pins} [core_leaves] {
+dict for {net pins} [register_leaves] {
   foreach pin $pins {
     set arrival [slow_arrival $pin]
     if {$arrival ne ""} {
@@ -195,6 +197,22 @@ while {$pad < 60} {
 }
 utl::info FLW 741 [format "axi_clk: %d pad buffers, mean latency %.1f ps against core_clk %.1f ps at SS" \
   $pad [mean_clock_arrival axi_clk slow] [mean_clock_arrival core_clk slow]]
+
+# The root padding stops at the bank's late gated read registers, which left
+# its ungated leaves about 100 ps before them: in run top-4 the lane_disable
+# registers came at 452.6 ps flat, the early end of a 140.6 ps flat skew
+# (limit 100 ps). The axi_clk leaves are padded as the core_clk leaves are,
+# up to the tile flops' insertion.
+set axi_pads [pad_to_target 10 register_leaves [list pad_leaf $pad_cell] axi_clk_leaf_pad axi_clk]
+set axi_arrivals {}
+foreach pin [all_registers -clock axi_clk -clock_pins] {
+  set arrival [slow_arrival [get_full_name $pin] axi_clk]
+  if {$arrival ne ""} {
+    lappend axi_arrivals $arrival
+  }
+}
+utl::info FLW 783 [format "axi_clk registers %.0f to %.0f ps after %d leaf pads" \
+  [tcl::mathfunc::min {*}$axi_arrivals] [tcl::mathfunc::max {*}$axi_arrivals] $axi_pads]
 
 # Port budgets from the built tree
 source $::env(TOP_SDC)
