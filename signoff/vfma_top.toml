@@ -6,10 +6,14 @@ patience = 4
 # The two clocks are edge-aligned at 2:1 from one source and timed together.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The flow's results; -D top_results=... judges a kept run's databases.
+[vars]
+top_results = "build/flow/top/results/asap7/vfma_top"
+
 [files]
-synth = "build/flow/top/results/asap7/vfma_top/base/1_2_yosys.v"
-odb = "build/flow/top/results/asap7/vfma_top/eco/6_final.odb"
-gds = "build/flow/top/results/asap7/vfma_top/eco/6_final.gds"
+synth = "$top_results/base/1_2_yosys.v"
+odb = "$top_results/eco/6_final.odb"
+gds = "$top_results/eco/6_final.gds"
 
 [[macro]]
 name = "vfma_tile"
