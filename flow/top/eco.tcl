@@ -47,6 +47,7 @@ detailed_placement
 check_placement -verbose
 
 # Nets on new, moved or resized cells lose their wires and are routed again.
+# changed is a dict from net name to net.
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -55,8 +56,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $changed $net] < 0} {
-      lappend changed $net
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
     }
   }
 }
@@ -66,24 +67,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 set route_report [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]
 if {[file exists $route_report]} {
   set channel [open $route_report]
-  foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
-    if {[string match net:* $name]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
     set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [lsearch -exact $changed $net] < 0} {
-      lappend changed $net
+    if {$net ne "NULL"} {
+      dict set changed $name $net
     }
   }
   close $channel
 }
 set unwired 0
-foreach net $changed {
+foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-utl::info FLW 781 "ECO: [llength $changed] nets touched, $unwired wires removed"
+utl::info FLW 781 "ECO: [dict size $changed] nets touched, $unwired wires removed"
 global_route -end_incremental
 
 # Detailed routing of the changed nets, as the route stage runs it
