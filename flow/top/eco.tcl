@@ -8,15 +8,31 @@
 # with the final report's SPEF at each corner, repairs slew, setup and hold on
 # it, and routes the changed nets again. It writes 6_1_fill.odb of its own flow
 # variant, from which the final report and the GDS are made as usual.
+#
+# The repair runs in sign-off's own modes, not in the flow's: the flow's mode
+# adds 25 ps of hold margin on the scan inputs for global-route parasitics,
+# which this stage no longer reads (on run top-4 the flow's mode asked for 536
+# hold buffers at zero margin), and relaxes the scan enable's hold, which
+# sign-off times in shift.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
 set ::clock_tree_built 1
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+proc load_mode {mode} {
+  set ::SIGNOFF_MODE $mode
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  source $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
+# The extraction comes first: the SDC's port budgets count from the mean
+# register arrival, and on run top-4 that reference taken before the SPEF was
+# read put the worst setup path 15.6 ps better than sign-off's reading.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+load_mode func
 
 proc violation_summary {label} {
   set slews [sta::max_slew_violation_count]
@@ -33,16 +49,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Repair
 # Only what the extraction shows failing: slew and capacitance with a 10%
-# margin, setup by resizing and Vt swaps alone, and hold with no margin. Every
-# touched net is routed again: a trial on run top-3 whose repair added 850
-# buffers for the 100 um wire limit took over an hour of detailed routing, and
-# on run top-4 a hold margin of 5 ps added 849 hold buffers and touched 5,203
-# nets, so that stage was stopped.
+# margin, setup by resizing and Vt swaps alone, and hold with no margin, first
+# in func, where hold buffers must leave the core clock's setup met, then in
+# shift for the scan paths and the scan enable. Every touched net is routed
+# again: a trial on run top-3 whose repair added 850 buffers for the 100 um
+# wire limit took over an hour of detailed routing, and on run top-4 a hold
+# margin of 5 ps added 849 hold buffers and touched 5,203 nets, so that stage
+# was stopped.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,vt_swap" -max_passes 50 -verbose
 repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -verbose
+violation_summary "func after repair"
+load_mode shift
+violation_summary "shift before hold repair"
+repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
+violation_summary "shift after repair"
+load_mode func
 detailed_placement
 check_placement -verbose
 
@@ -91,10 +115,14 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -d
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 782 "ECO: detailed routing left $violations violations"
+# With no net touched there is nothing to route, and a pass of the router over
+# the whole top would take most of an hour.
+if {[dict size $changed]} {
+  detailed_route {*}$route_args
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 782 "ECO: detailed routing left $violations violations"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
