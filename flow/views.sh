@@ -171,20 +171,23 @@ constraint_job() {
   fi
   session "$(basename "$figures" .tsv)" sta "$root/flow/views/constraints.tcl" "$figures" ${out:+"$out"}
 }
-jobs=()
-for level in vfma_top vfma_tile; do
-  for mode in func shift; do
-    jobs+=("constraint_job $level $mode $root/constraints/$level.sdc $views/${level}_$mode.sdc $work/${level}_${mode}_read.tsv")
+# One pass over both levels and modes: "read" times the project's SDC and writes
+# each mode's view, "reread" times the written view again.
+constraint_pass() {
+  local pass=$1 level mode jobs=()
+  for level in vfma_top vfma_tile; do
+    for mode in func shift; do
+      if [[ $pass == read ]]; then
+        jobs+=("constraint_job $level $mode $root/constraints/$level.sdc $views/${level}_$mode.sdc $work/${level}_${mode}_read.tsv")
+      else
+        jobs+=("constraint_job $level $mode $views/${level}_$mode.sdc '' $work/${level}_${mode}_reread.tsv")
+      fi
+    done
   done
-done
-parallel "${jobs[@]}"
-jobs=()
-for level in vfma_top vfma_tile; do
-  for mode in func shift; do
-    jobs+=("constraint_job $level $mode $views/${level}_$mode.sdc '' $work/${level}_${mode}_reread.tsv")
-  done
-done
-parallel "${jobs[@]}"
+  parallel "${jobs[@]}"
+}
+constraint_pass read
+constraint_pass reread
 for level in vfma_top vfma_tile; do
   for mode in func shift; do
     if ! diff "$work/${level}_${mode}_read.tsv" "$work/${level}_${mode}_reread.tsv" >"$views/reports/${level}_${mode}_reread.diff"; then

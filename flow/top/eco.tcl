@@ -56,8 +56,88 @@ foreach inst [[ord::get_db_block] getInsts] {
 # wire limit took over an hour of detailed routing, and on run top-4 a hold
 # margin of 5 ps added 849 hold buffers and touched 5,203 nets, so that stage
 # was stopped.
+# Strips at the tiles' edges
+# The tile's abstract ends its obstructions 0.829 um short of its east edge,
+# off the top's M6 tracks. In run top-4 the router put a repair net's M6 wire
+# on the track that overlaps that end, through all 64 iterations of the route
+# stage and again in this stage's route. Where the route stage's report has a
+# short against a tile within 1.5 um of one of its edges, the strip from the
+# short to that edge is blocked on the short's layer over the tile's length.
+set block [ord::get_db_block]
+set route_report [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]
+set route_text ""
+if {[file exists $route_report]} {
+  set channel [open $route_report]
+  set route_text [read $channel]
+  close $channel
+}
+set strips 0
+set edge [ord::microns_to_dbu 1.5]
+set gap [ord::microns_to_dbu 0.2]
+foreach {match inst_name x1 y1 x2 y2 layer} [regexp -all -inline \
+    {inst:(\S+)[^\n]*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $route_text] {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  if {[$box xMax] - $x2 < $edge} {
+    set rect [list [expr {$x1 - $gap}] [$box yMin] [$box xMax] [$box yMax]]
+  } elseif {$x1 - [$box xMin] < $edge} {
+    set rect [list [$box xMin] [$box yMin] [expr {$x2 + $gap}] [$box yMax]]
+  } elseif {[$box yMax] - $y2 < $edge} {
+    set rect [list [$box xMin] [expr {$y1 - $gap}] [$box xMax] [$box yMax]]
+  } elseif {$y1 - [$box yMin] < $edge} {
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [expr {$y2 + $gap}]]
+  } else {
+    continue
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$rect
+  incr strips
+  utl::info FLW 785 "ECO: $layer blocked at the edge of $inst_name, [lmap value $rect {ord::dbu_to_microns $value}]"
+}
+
 remove_fillers
 global_route -start_incremental
+
+# Clock leaves away from their registers
+# The register bank's flag registers in the south band take axi_clk from leaf
+# buffers that the tree builder put at its branch points in the middle channel,
+# 100 um north: on run top-4's routed database sign-off read up to 298.8 ps of
+# clock slew at TT on 74 register clock pins (limit 60 ps), over wires that the
+# repair's buffers only split. Each leaf net with a register clock pin over
+# 50 ps at SS (the tiles' clock pins aside) gets a clock buffer at the centre
+# of its registers, which then drives them all; the hold repair below runs on
+# the clocks that result. The resizer estimates the new nets' parasitics from
+# the incremental global route; the rest keep the extraction's.
+set clock_leaves {}
+foreach pin [all_registers -clock_pins] {
+  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+  if {[$master isBlock]} continue
+  if {[get_property $pin slew_max] > 50.0} {
+    dict set clock_leaves [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set leaf_buffers 0
+foreach name [dict keys $clock_leaves] {
+  set net [[ord::get_db_block] findNet $name]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    set box [[$term getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]]
+  set y [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets $name] -load_pins $loads \
+    -location [list $x $y] -buffer_name eco_clock_leaf_$leaf_buffers -net_name eco_clock_leaf_$leaf_buffers
+  incr leaf_buffers
+}
+utl::info FLW 784 "ECO: $leaf_buffers clock leaf buffers beside their registers"
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,vt_swap" -max_passes 50 -verbose
 repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -verbose
@@ -88,16 +168,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Nets that detailed routing left with a violation are routed again too: in run
 # top-4 one repair wire beside lane 12 kept a short to the tile's M6 edge
 # through all 64 iterations.
-set route_report [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]
-if {[file exists $route_report]} {
-  set channel [open $route_report]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL"} {
-      dict set changed $name $net
-    }
+foreach {match name} [regexp -all -inline {net:(\S+)} $route_text] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed $name $net
   }
-  close $channel
 }
 set unwired 0
 foreach net [dict values $changed] {
