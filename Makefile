@@ -13,6 +13,7 @@ TOP_WORK     := build/flow/top
 TILE_RESULTS := $(TILE_WORK)/results/asap7/vfma_tile/base
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/vfma_top/base
 TOP_ECO      := $(TOP_WORK)/results/asap7/vfma_top/eco
+TOP_ECO2     := $(TOP_WORK)/results/asap7/vfma_top/eco2
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, and the platform sets
 # DONT_USE_CELLS with a plain assignment, so the list goes on make's command line.
@@ -106,16 +107,25 @@ top-route:
 top-final:
 	$(TOP_ORFS) finish
 
-# Post-route repair on the final extraction, as a flow variant of its own whose
-# final report and GDS are what sign-off reads. ORFS's run target loses the
-# tool's exit status, so the stage's database must exist afterwards.
+# Post-route repair on the final extraction, as flow variants of their own. ORFS's
+# run target loses the tool's exit status, so each round's database must exist
+# afterwards. The first round (eco) reads the routed database; its new clock
+# buffers' nets have no extraction while it repairs hold (in run top-5 sign-off
+# then read -38.0 ps at FF behind one of them), so a second round (eco2)
+# repairs again on the first round's own extraction. Sign-off reads eco2.
+# eco_round SOURCE_DIR VARIANT
+define eco_round
+	mkdir -p $(TOP_WORK)/results/asap7/vfma_top/$(2)
+	cp $(1)/6_final.odb $(1)/6_final.sdc $(1)/6_final.spef $(TOP_WORK)/results/asap7/vfma_top/$(2)/
+	rm -f $(TOP_WORK)/results/asap7/vfma_top/$(2)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -s $(TOP_WORK)/results/asap7/vfma_top/$(2)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
+
 top-eco: top-final
-	mkdir -p $(TOP_ECO)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_ECO)/
-	rm -f $(TOP_ECO)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	test -s $(TOP_ECO)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_round,$(TOP_RESULTS),eco)
+	$(call eco_round,$(TOP_ECO),eco2)
 
 # The tile's IR feed points, where the top's M7 straps cross its M6 pins
 tile-feed:
@@ -155,7 +165,7 @@ floorplan-check: tile-gp
 
 # The own checks on the final databases of both levels
 TILE_FINAL := $(TILE_RESULTS)/6_final
-TOP_FINAL  := $(TOP_ECO)/6_final
+TOP_FINAL  := $(TOP_ECO2)/6_final
 # Flat timing reads the netlists and parasitics that sign-off extracted. The kit
 # has one set of RC rules, so the SS extraction serves the FF jobs too.
 TILE_SIGNOFF := build/signoff/vfma_tile
@@ -202,7 +212,7 @@ signoff: tile-views
 # Hand-off views of both levels, from the signed-off databases, into build/views
 # with a manifest. TOP_RUN and TILE_RUN name the runs in the manifest.
 views: signoff
-	TOP_RESULTS=$(TOP_ECO) TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_WORK)/views \
+	TOP_RESULTS=$(TOP_ECO2) TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_WORK)/views \
 	  TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) VIEWS=build/views \
 	  $(if $(TOP_RUN),TOP_RUN='$(TOP_RUN)') $(if $(TILE_RUN),TILE_RUN='$(TILE_RUN)') bash flow/views.sh
 

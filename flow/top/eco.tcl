@@ -107,14 +107,18 @@ global_route -start_incremental
 # repair's buffers only split. Each leaf net with a register clock pin over
 # 50 ps at SS (the tiles' clock pins aside) gets a clock buffer at the centre
 # of its registers, which then drives them all; the hold repair below runs on
-# the clocks that result. The resizer estimates the new nets' parasitics from
-# the incremental global route; the rest keep the extraction's.
+# the clocks that result. The new nets have no parasitics until they are
+# extracted (the resizer reports EST-0027 and takes wire load models), so the
+# second round repairs again on its own extraction and adds no leaf buffer
+# behind one that stands already.
 set clock_leaves {}
 foreach pin [all_registers -clock_pins] {
   set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
   if {[$master isBlock]} continue
-  if {[get_property $pin slew_max] > 50.0} {
-    dict set clock_leaves [get_full_name [get_nets -of_objects $pin]] 1
+  set net [get_nets -of_objects $pin]
+  set driver [get_full_name [get_pins -of_objects $net -filter "direction == output"]]
+  if {[get_property $pin slew_max] > 50.0 && ![string match eco_clock_leaf_* $driver]} {
+    dict set clock_leaves [get_full_name $net] 1
   }
 }
 set leaf_buffers 0
