@@ -47,15 +47,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair
-# Only what the extraction shows failing: slew and capacitance with a 10%
-# margin, setup by resizing and Vt swaps alone, and hold with no margin, first
-# in func, where hold buffers must leave the core clock's setup met, then in
-# shift for the scan paths and the scan enable. Every touched net is routed
-# again: a trial on run top-3 whose repair added 850 buffers for the 100 um
-# wire limit took over an hour of detailed routing, and on run top-4 a hold
-# margin of 5 ps added 849 hold buffers and touched 5,203 nets, so that stage
-# was stopped.
 # Strips at the tiles' edges
 # The tile's abstract ends its obstructions 0.829 um short of its east edge,
 # off the top's M6 tracks. In run top-4 the router put a repair net's M6 wire
@@ -142,8 +133,18 @@ foreach name [dict keys $clock_leaves] {
 }
 utl::info FLW 784 "ECO: $leaf_buffers clock leaf buffers beside their registers"
 
+# Repair
+# Only what the extraction shows failing: slew and capacitance with a 10%
+# margin, setup by resizing and Vt swaps alone with a 3 ps margin (the second
+# round of run top-5 left +0.013 ps before its route), and hold with no
+# margin, first in func, where hold buffers must leave the core clock's setup
+# met, then in shift for the scan paths and the scan enable. Every touched
+# net is routed again: a trial on run top-3 whose repair added 850 buffers for
+# the 100 um wire limit took over an hour of detailed routing, and on run
+# top-4 a hold margin of 5 ps added 849 hold buffers and touched 5,203 nets,
+# so that stage was stopped.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,vt_swap" -max_passes 50 -verbose
+repair_timing -setup -setup_margin 3 -sequence "sizeup,swap,vt_swap" -max_passes 50 -verbose
 repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -verbose
 violation_summary "func after repair"
 load_mode shift
@@ -151,7 +152,23 @@ violation_summary "shift before hold repair"
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
 violation_summary "shift after repair"
 load_mode func
+
+# Only new and resized cells move in legalisation: on run top-5's second round
+# the 9 hold buffers moved neighbours by up to 1.9 um (176.5 um in all), so
+# that 582 nets lost their wires.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets on new, moved or resized cells lose their wires and are routed again.
