@@ -133,6 +133,72 @@ foreach name [dict keys $clock_leaves] {
 }
 utl::info FLW 784 "ECO: $leaf_buffers clock leaf buffers beside their registers"
 
+# axi_clk against core_clk after routing
+# The tree stage pads the axi_clk root to the core_clk registers' mean arrival
+# as placement estimates it. Routed with resistance-aware layers, core_clk's
+# long trunk and taps came out faster than that estimate: run top-5's first
+# round put the core_clk registers at 458 to 521 ps and the tile flops at 484 to
+# 537 ps, but the axi_clk registers at 508 to 604 ps, and flat skew at 146.3 ps
+# (limit 100). Root pad buffers, the one next to the port first, come out while
+# the centre of the axi_clk registers' arrivals stands more than 11 ps (half a
+# pad) after the centre of the core_clk registers and tile flops at SS, and no
+# more than the first reading asks for. The tile flops are counted at the tile
+# clock pin plus the tile's insertion.
+proc arrival_span {clock {offset 0.0} {blocks 0}} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock] != $blocks} continue
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+      if {[lindex $key 0] eq $clock && [lindex $key 1] eq "slow"} {
+        lappend arrivals [expr {$time * 1e12 + $offset}]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+proc centre {span} {
+  return [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
+}
+set port_net [[$block findBTerm axi_clk] getNet]
+set removed_pads 0
+set most_pads ""
+while {1} {
+  sta::worst_slack_cmd max
+  set core [concat [arrival_span core_clk] [arrival_span core_clk $::env(TILE_CLOCK_INSERTION_PS) 1]]
+  set core_span [list [tcl::mathfunc::min {*}$core] [tcl::mathfunc::max {*}$core]]
+  set axi_span [arrival_span axi_clk]
+  utl::info FLW 786 [format "ECO: axi_clk registers %.1f to %.1f ps, core_clk registers and tile flops %.1f to %.1f ps" \
+    {*}$axi_span {*}$core_span]
+  set lead [expr {[centre $axi_span] - [centre $core_span]}]
+  # At most as many pads as the first reading asks for, at 21.8 ps a pad (the
+  # chain's stage delay at SS in run top-5's final report).
+  if {$most_pads eq ""} {
+    set most_pads [expr {int(($lead + 10.9) / 21.8)}]
+  }
+  if {$lead <= 11.0 || $removed_pads >= $most_pads} break
+  set pad ""
+  foreach term [$port_net getITerms] {
+    if {[$term isInputSignal] && [string match axi_clk_pad_* [[$term getInst] getName]]} {
+      set pad [$term getInst]
+    }
+  }
+  if {$pad eq ""} break
+  set pad_net [[$pad findITerm Y] getNet]
+  foreach term [$pad_net getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $port_net
+    }
+  }
+  [$pad findITerm A] disconnect
+  [$pad findITerm Y] disconnect
+  utl::info FLW 787 "ECO: axi_clk root pad [$pad getName] removed"
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  incr removed_pads
+}
+
 # Repair
 # Only what the extraction shows failing: slew and capacitance with a 10%
 # margin, setup by resizing and Vt swaps alone with a 3 ps margin (the second
@@ -189,6 +255,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Nets that detailed routing left with a violation are routed again too: in run
 # top-4 one repair wire beside lane 12 kept a short to the tile's M6 edge
 # through all 64 iterations.
+if {$removed_pads} {
+  dict set changed [$port_net getName] $port_net
+}
 foreach {match name} [regexp -all -inline {net:(\S+)} $route_text] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
