@@ -92,32 +92,32 @@ worked through the same way.
      - Decode's registers placed by the tool between the operation pins and the tiles, up to 100 um apart: its gate gets eleven leaves and they come latest (626.9 ps flat against the 595 ps cap, port register skew 86 ps, hold misses on the scan paths behind them).
      - serious
      - Decode's and the control pipeline's registers are placed below the operation pins before global placement; decode's gate has one leaf.
-     - run top-4: at the tree stage decode's registers at 559 to 560 ps and every core register at 557 to 584 ps; routed, flat insertion 593.2 ps at a tile flop (passes); flat skew still 140.6 ps, now from the axi_clk tree's early leaves; sign-off not run yet
+     - run top-4: at the tree stage decode's registers at 559 to 560 ps and every core register at 557 to 584 ps; routed, flat insertion 593.2 ps at a tile flop; run top-5 (first ECO round): sign-off's port register skew passes; flat insertion 604.4 ps and skew 146.3 ps, now from axi_clk registers left late when routing sped up core_clk's trunk (the second ECO round takes three axi_clk root pads out)
    * - C2
      - ``op_lane_mask`` bits entering with the operation in one channel: the outer columns' stage 0 gate enables run up to 300 um and miss setup by 50 ps at SS.
      - serious
      - Each mask bit enters over its own lane's column; ``op_valid`` runs on a trunk with one repeater a column, and each enable's AND sits by its gate.
-     - run top-4: −19.7 ps at the tree stage, −42.2 ps at global routing and −39.9 ps flat after routing at lane 0, still a miss; a global-route trial with resistance-aware layer assignment read +30.8 ps; the floorplan check holds each mask pin over its column and fails on run top-3's pin plan
+     - run top-5: with resistance-aware layer assignment at global routing (lane 0 at +23.9 ps there), sign-off's setup and flat timing find no gate enable among their misses (run top-4: −39.9 ps flat at lane 0); the floorplan check holds each mask pin over its column and fails on run top-3's pin plan
    * - C3
      - Tile views written at 0 ps input slew and without the 5% derate: lane 12's ``in_format`` passes by 18 ps on the view and misses by 97.8 ps flat, 612 ps of slew at the pin; all 422 input checks optimistic.
      - serious
      - Setup arcs written at an 80 ps input slew with that limit on every input, hold arcs at ideal edges, the derate put back as an upper bound; decode's outputs reach the tiles on designed trunks.
-     - the views of run tile-3 rewritten (in_format setup 285 to 343 ps); flat timing on run top-4: no path across the tile boundary fails (416 endpoints in run top-3)
+     - the views of run tile-3 rewritten (in_format setup 285 to 343 ps); flat timing on runs top-4 and top-5: no path across the tile boundary fails (416 endpoints in run top-3)
    * - C4
      - Register bank flag registers in a full south band: their axi_clk leaves sit 100 um away, 312 ps of clock slew at TT against 60.
      - moderate
      - Sites in the south band are held free through placement and opened for the tree; moving the registers to the west region instead cost 130 ps on the flag paths and was dropped.
-     - run top-4, sign-off clocks check (not run yet)
+     - run top-4's partial sign-off: 74 pins at up to 298.8 ps, the held sites unused by the tree; run top-5 (first ECO round, which puts a clock buffer at the centre of each far leaf's registers): 3 of 4,188 pins over, 151.3 ps at TT, on one leaf whose registers lie in three groups up to 80 um apart
    * - C5
      - Long single wires in the channels read 25 to 35% light in global-route parasitics: 135 pins over the slew limit at sign-off (389.5 ps against 320) that the flow's repair never saw.
      - moderate
      - Every repair step buffers nets over 100 um, and a post-route stage repairs on the final extraction, which equals sign-off's.
-     - run top-4: the flow's final report on its own extraction finds 2 pins over a limit, both tile control inputs against the views' 80 ps, none behind the masks or the tile outputs; sign-off electrical check not run yet
+     - run top-5: sign-off's electrical check passes (13 of 13 items)
    * - C6
      - Hold at the operand ports: minimum input delay 0 against the mean register arrival, with the 5% derate on both whole clock paths and no common-path credit for a reference pin, costs 30 to 80 ps of delay on each of 2,688 stage 0 registers (6,677 cells).
      - minor
      - None within the limits: the minimum of 0 is the specification's. A minimum delay of the core's flop clock-to-output (about 30 ps) would save about 1,450 cells.
-     - run top-3 analysis in the run record of run top-4
+     - run top-3 analysis in the run record of run top-4; run top-5 holds 6,037 hold cells and 1,033 hold buffers
    * - C7
      - Tile views that keep the SDC's 10 fF port load count it again on the model's load index: tile outputs 27 ps late at the top, which is optimistic for hold there.
      - minor
@@ -127,4 +127,4 @@ worked through the same way.
      - The top's IR check fed over every M9 strap, not at bumps: 1.43% in run top-3, but 2.95% on VSS with a bump every 50 um per rail.
      - serious
      - Feed points at a modelled bump array, generated from the grid; three 1.6 um M8/M9 straps of each rail every 25 um, since the deck allows 2 um at most.
-     - run top-4, sign-off ir check (not run yet); the bump model on run top-3's database read 1.98% and 2.95%
+     - run top-5, sign-off ir check: VDD 1.04%, VSS 0.96% at the modelled bumps (limit 2%); the bump model on run top-3's database read 1.98% and 2.95%

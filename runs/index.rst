@@ -119,6 +119,17 @@ below the table give the cause and fix of each run.
      - 1 (router, M6 short at lane 12's edge)
      - 14 tiles and 4,084 own
      - 30,581 own
+   * - top-5 (first ECO round)
+     - ``vfma_top``
+     - 0e046f1
+     - full sign-off with drc on the first ECO round's database; flat checks
+     - −2.2 (sign-off); −16.7 flat (3 port paths)
+     - −2.6 (sign-off, 2 endpoints); −41.2 flat
+     - −38.0 at FF (sign-off, 9 endpoints)
+     - 0
+     - 0 (router); sign-off drc below
+     - 14 tiles and 4,085 own
+     - 30,760 own
 
 Rows of sign-off runs give sign-off's extracted figures; the other rows give
 the flow's own timing at the stage reached.
@@ -137,6 +148,7 @@ Records
    tile-3
    top-3
    top-4
+   top-5
    tile-3-stage-slack
    tile-cloning
    top-3-views
