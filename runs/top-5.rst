@@ -163,6 +163,7 @@ sign-off netlist and extraction::
     FAIL clock_latency insertion delay 604.4 ps at u_register_bank.lane_disable[12]$_SDFF_PN0_/CLK (limit 595 ps)
     FAIL clock_latency skew 146.3 ps over 41582 registers of both levels (limit 100 ps, 207.3 ps with derates)
     FAIL flat_timing setup func SS worst slack -16.7 ps, total -41.2 ps, 3 endpoints failing, 14 tiles, parasitics read (op_format[0] to u_decode.s0_lane_enable[2]$_DFF_P_/D)
+    FAIL flat_timing hold func FF worst slack -38.0 ps, total -96.0 ps, 10 endpoints failing, 14 tiles, parasitics read (u_register_bank.lane_disable[10]$_SDFF_PN0_/QN to u_register_bank.lane_disable[12]$_SDFF_PN0_/SI)
 
     INFO clock_latency axi_clk  top     129 registers, late  508.1 to  604.4 ps, early from  451.4 ps
     INFO clock_latency core_clk tile  37394 registers, late  484.3 to  536.7 ps, early from  422.4 ps
@@ -173,7 +174,8 @@ sign-off netlist and extraction::
   put its trunk and taps on the upper layers. The axi_clk root had been
   padded to that estimate, so the axi_clk registers now stand about 65 ps
   after the rest, and the slow leaf above is the latest register.
-* No path across the tile boundary fails. The three setup misses are port
+* No path across the tile boundary fails. Flat hold misses only on sign-off's
+  register bank scan paths. The three setup misses are port
   paths: ``op_format[0]`` into decode's lane enables 2 and 3 (−16.7 and
   −10.8 ps) and ``core_rst_n`` into ``res_valid`` (−13.7 ps). Sign-off of the
   top alone passes them: flat timing takes the port reference at the mean
