@@ -124,8 +124,8 @@ Sign-off of the first ECO round
 -------------------------------
 
 The full sign-off (``signoff run signoff/vfma_top.toml -j 14 --record``) ran
-on the first round's database (commit 2931113's configuration read the
-variant ``eco``; the configuration now reads ``eco2``). With the flow's
+on the first round's database (the configuration of commit d9c1424 read the
+variant ``eco``; it now reads ``eco2``). With the flow's
 rows for the top's slack and electrical checks taken off the open list
 before the run, it gave::
 
