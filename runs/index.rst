@@ -127,8 +127,8 @@ below the table give the cause and fix of each run.
      - −2.6 (sign-off, 2 endpoints); −41.2 flat
      - −38.0 at FF (sign-off, 9 endpoints)
      - 0
-     - 0 (router); sign-off drc below
-     - 14 tiles and 4,085 own
+     - 0 (router); sign-off drc: 12 width markers on the clock trunk
+     - 14 tiles and 4,093 own
      - 30,760 own
 
 Rows of sign-off runs give sign-off's extracted figures; the other rows give

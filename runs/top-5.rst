@@ -136,9 +136,26 @@ before the run, it gave::
         (hold also -31.2 ps at TT and -20.3 ps at SS, both modes)
     OPEN  clocks       14 of 16 items passed
         fail slew/func/TT: 151.25 ps (at most 60), u_register_bank.lane_disable[12]$_SDFF_PN0_/CLK; 3 of 4188 pins over
+    FAIL  drc          3 of 5 items passed
+        fail rule/M6.W.3: 10 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (498.89, 231.44) in vfma_top, (498.99, 231.44) in vfma_top, (173.94, 117.90) in vfma_top and 7 more; stock blocks have none
+        fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (173.97, 117.94) in vfma_top, (173.97, 117.55) in vfma_top; stock blocks have none
+        note: the deck ran on 279 of the die's 1392 windows; --seed draws others
     PASS  ir           2 of 2 items passed      (VDD 1.04%, VSS 0.96%, limit 2%)
     PASS  lvs, routing, power, gatesim, bench, coverage, equiv, crossings, sdc, constrained, exceptions
 
+* The verdict was SIGNOFF FAIL (failed: drc, slack; open: clocks), in 77
+  minutes at 14 cores beside the ECO stage and the flat checks; mutants
+  (4,522 s) and drc (4,648 s) took most of it. Goals pass (die 136,387 um²
+  against 137,000), and the figures went to runs/signoff.csv.
+* drc: the markers lie on three nets of the core_clk trunk
+  (``core_clk_trunk_1_clock``, ``core_clk_branch_1_141_clock``,
+  ``core_clk_tap_6_clock``), whose non-default rule gave them double width,
+  0.064 um, on M6 and M7. The technology's width table allows only 0.032,
+  0.16, 0.288, 0.416 and 0.544 um there, and the router does not hold to it.
+  Until this run the trunk ran on M3 to M5, where the rule sets no width; with
+  resistance-aware assignment it runs on M6 and M7. The rule now keeps the
+  minimum width with double spacing (clock_trunk.tcl), which takes a new tree
+  stage; the ECO rounds do not change it.
 * Data slew passes (135 pins over in run top-3; 2 in run top-4), and port
   register skew passes (86.0 ps in run top-3, 55.1 ps in run top-4's partial
   sign-off; limit 47.15).

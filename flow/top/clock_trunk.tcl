@@ -9,8 +9,12 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_SL
 set repeater_spacing 120.0
 
-# Trunk wires get double width and spacing on the layers they run on.
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# Trunk wires get double spacing on the layers they run on, at the layers'
+# minimum width. The technology's width table allows 0.032, 0.16, 0.288, 0.416
+# and 0.544 um on M6 and M7 and the router does not hold to it: in run top-5,
+# where resistance-aware assignment put the trunk on M6 and M7, the double
+# width of 0.064 um broke M6.W.3 and M7.W.3 at sign-off's drc.
+create_ndr -name clock_trunk -width {M6 0.032 M7 0.032} -spacing {M6 0.064 M7 0.064}
 
 # Taps sit where each column's west channel meets the middle channel.
 set tile_width [dict get $plan tile_width]

@@ -16,7 +16,9 @@ tile passes its full sign-off (run tile-3, SIGNOFF PASS, signed off again on
 the current limits). The top's last full sign-off ran on the first ECO round
 of run top-5 (flow of commits e136057 and d9c1424, runs/top-5.rst): it passes
 data slew, port register skew, IR drop, LVS, routing, power and the
-functional checks, and misses hold by 38.0 ps at FF on nine register bank
+functional checks, and fails drc on 12 width markers of the core_clk
+trunk's double-width rule (now at minimum width, which takes a new tree
+stage), misses hold by 38.0 ps at FF on nine register bank
 scan paths behind a clock buffer that the ECO round added, setup by 2.2 ps on
 two tile operand inputs, and the clock slew limit on 3 of 4,188 register
 clock pins (151.3 ps at TT against 60). Flat timing finds no failing path
@@ -72,7 +74,7 @@ tile-3), with sign-off's extraction. Those of the tile come from run tile-3
 | RTL, both levels | complete, bit-exact on every vector file; frozen at 0e046f1 |
 | Testbenches | top 12 runs and tile 7 runs pass under sign-off's bench check, on RTL and on the routed netlists |
 | Tile | routed, filled GDS, LEF and SS/TT/FF Liberty, with a setup ECO stage; full sign-off passes (SIGNOFF PASS, run tile-3) |
-| Top | run top-5 (resistance-aware global routing, padded axi_clk leaves, ECO stage in sign-off's modes): routed and filled GDS with no router violation; full sign-off on its first ECO round open on hold, setup by 2.2 ps and clock slew on 3 pins (runs/top-5.rst, signoff/pending); second ECO round in the flow, not yet judged |
+| Top | run top-5 (resistance-aware global routing, padded axi_clk leaves, ECO stage in sign-off's modes): routed and filled GDS with no router violation; full sign-off on its first ECO round failing drc (clock trunk width) and hold, setup by 2.2 ps and clock slew on 3 pins (runs/top-5.rst, signoff/pending); second ECO round in the flow, not yet judged |
 | Hand-off | tile slack by pipeline cycle and register copy record (tile-3); views script (`make views`) and integration notes written on the kept databases of runs top-3 and tile-3; release 1.0 not tagged |
 | Own checks | fanout, Vt share, chains, scan shift (both levels), four-state, flat timing and flat insertion run; their misses are in signoff/pending. On run top-5 the top's Vt share, chains and scan shift were run again and pass; four-state was not run again (the RTL is unchanged since its last pass) |
 
