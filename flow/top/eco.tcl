@@ -102,10 +102,13 @@ global_route -start_incremental
 # extracted (the resizer reports EST-0027 and takes wire load models), so the
 # second round repairs again on its own extraction and adds no leaf buffer
 # behind one that stands already.
+# Whether a register clock pin is a tile's
+proc on_block {pin} {
+  return [[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]
+}
 set clock_leaves {}
 foreach pin [all_registers -clock_pins] {
-  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
-  if {[$master isBlock]} continue
+  if {[on_block $pin]} continue
   set net [get_nets -of_objects $pin]
   set driver [get_full_name [get_pins -of_objects $net -filter "direction == output"]]
   if {[get_property $pin slew_max] > 50.0 && ![string match eco_clock_leaf_* $driver]} {
@@ -114,7 +117,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set leaf_buffers 0
 foreach name [dict keys $clock_leaves] {
-  set net [[ord::get_db_block] findNet $name]
+  set net [$block findNet $name]
   set loads {}
   set xs {}
   set ys {}
@@ -147,8 +150,7 @@ utl::info FLW 784 "ECO: $leaf_buffers clock leaf buffers beside their registers"
 proc arrival_span {clock {offset 0.0} {blocks 0}} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
-    if {[$master isBlock] != $blocks} continue
+    if {[on_block $pin] != $blocks} continue
     dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
       if {[lindex $key 0] eq $clock && [lindex $key 1] eq "slow"} {
         lappend arrivals [expr {$time * 1e12 + $offset}]
