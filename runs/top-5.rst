@@ -200,3 +200,67 @@ sign-off netlist and extraction::
   its own, and neither credits a common clock path to a port.
 * Scan shift, chains (20, longest 214, every one of 4,188 flops) and Vt share
   (SLVT 4.5% of 30,760 cells) pass on the first round's database.
+
+Second ECO round
+----------------
+
+The second round (flow variant ``eco2``, ``make top-eco``) read the first
+round's database and its final extraction, with eco.tcl of commit 84556f9
+(comments aside, as committed there)::
+
+    [INFO FLW-0780] ECO before: setup -2.2 ps, hold -38.0 ps, 0 slew violators
+    [INFO FLW-0784] ECO: 0 clock leaf buffers beside their registers
+    [INFO FLW-0786] ECO: axi_clk registers 508.1 to 604.4 ps, core_clk registers and tile flops 458.3 to 521.7 ps
+    [INFO FLW-0787] ECO: axi_clk root pad axi_clk_pad_1111453 removed
+    [INFO FLW-0787] ECO: axi_clk root pad axi_clk_pad_1011452 removed
+    [INFO FLW-0787] ECO: axi_clk root pad axi_clk_pad_911451 removed
+    [INFO FLW-0786] ECO: axi_clk registers 439.5 to 535.8 ps, core_clk registers and tile flops 458.3 to 521.7 ps
+    [INFO FLW-0780] ECO func after repair: setup 3.8 ps, hold 0.6 ps, 0 slew violators
+    [INFO FLW-0781] ECO: 32 nets touched, 0 wires removed
+
+Its before-line equals sign-off's reading of the first round to 0.1 ps. Its
+route took 64 minutes at eight threads (four iterations to zero violations,
+most of it the first pass over the whole die). The flow's final report reads
++4.62 ps of setup, no slew violator and one hold miss of −0.48 ps at
+``lane_disable[12]`` in its own constraints. Own cells: 30,763 (6,043 hold
+cells, 1,033 hold buffers); SLVT 4.5%, chains and scan shift pass.
+
+Two attempts of this round were stopped before its route and are not
+figures: one read an earlier eco.tcl that was being edited while it ran
+(OpenSTA reads a script one command at a time: STA-0341), and one removed all
+twelve axi_clk root pads because the arrivals were read without a timing
+update in between; the pad loop now updates timing first and removes no more
+than the first reading asks for.
+
+Sign-off of the second round, the checks that the round changes
+(``signoff run signoff/vfma_top.toml --only parasitics,slack,clocks,electrical
+--out build/signoff/top5eco2 -j 14``; drc and the rest were not run on it)::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        30 of 31 items passed
+        fail pending/*: nothing fails under the pending row vfma_top:slack: remove the row
+
+    OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 151.2 ps (at most 60), u_register_bank.lane_disable[12]$_SDFF_PN0_/CLK; 3 of 4188 pins over
+    figures: period_ns=0.943 setup_slack_ns=0.00487 hold_slack_ns=0.000455
+
+Every setup and hold item of both modes at SS, TT and FF passes (setup
++4.9 ps, hold +0.5 ps); the slack check's one failure is the open-list row
+that this run shows to be stale, and the row is removed. Port register skew
+passes; the clock slew miss is the first round's, on the same three pins.
+The trunk's wires were not touched, so the first round's drc markers stand.
+
+Flat clock latency on the second round, on sign-off's netlist and SS
+extraction of the round (build/signoff/top5eco2)::
+
+    INFO clock_latency axi_clk  top     129 registers, late  440.8 to  536.9 ps, early from  391.2 ps
+    INFO clock_latency core_clk tile  37394 registers, late  484.3 to  536.7 ps, early from  422.4 ps
+    INFO clock_latency core_clk top    4059 registers, late  458.0 to  521.1 ps, early from  397.0 ps
+    PASS clock_latency insertion delay 536.9 ps at u_register_bank.lane_disable[12]$_SDFF_PN0_/CLK (limit 595 ps)
+    PASS clock_latency skew 96.2 ps over 41582 registers of both levels (limit 100 ps, 145.8 ps with derates)
+
+Flat insertion and skew pass for the first time (skew 133.4 ps in run top-3,
+140.6 ps in run top-4), with 3.8 ps of skew to spare: the earliest registers
+are the bank's flag registers at 440.8 ps, the latest the slow leaf at
+``lane_disable[12]``.
