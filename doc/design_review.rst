@@ -92,7 +92,7 @@ worked through the same way.
      - Decode's registers placed by the tool between the operation pins and the tiles, up to 100 um apart: its gate gets eleven leaves and they come latest (626.9 ps flat against the 595 ps cap, port register skew 86 ps, hold misses on the scan paths behind them).
      - serious
      - Decode's and the control pipeline's registers are placed below the operation pins before global placement; decode's gate has one leaf.
-     - run top-4: at the tree stage decode's registers at 559 to 560 ps and every core register at 557 to 584 ps; routed, flat insertion 593.2 ps at a tile flop; run top-5 (first ECO round): sign-off's port register skew passes; flat insertion 604.4 ps and skew 146.3 ps, now from axi_clk registers left late when routing sped up core_clk's trunk (the second ECO round takes three axi_clk root pads out)
+     - run top-4: at the tree stage decode's registers at 559 to 560 ps and every core register at 557 to 584 ps; routed, flat insertion 593.2 ps at a tile flop; run top-5: sign-off's port register skew passes; after the second ECO round, which takes three axi_clk root pads out, flat insertion 536.9 ps and flat skew 96.2 ps pass (604.4 and 146.3 ps on the first round)
    * - C2
      - ``op_lane_mask`` bits entering with the operation in one channel: the outer columns' stage 0 gate enables run up to 300 um and miss setup by 50 ps at SS.
      - serious
@@ -117,7 +117,7 @@ worked through the same way.
      - Hold at the operand ports: minimum input delay 0 against the mean register arrival, with the 5% derate on both whole clock paths and no common-path credit for a reference pin, costs 30 to 80 ps of delay on each of 2,688 stage 0 registers (6,677 cells).
      - minor
      - None within the limits: the minimum of 0 is the specification's. A minimum delay of the core's flop clock-to-output (about 30 ps) would save about 1,450 cells.
-     - run top-3 analysis in the run record of run top-4; run top-5 holds 6,037 hold cells and 1,033 hold buffers
+     - run top-3 analysis in the run record of run top-4; run top-5's second ECO round holds 6,043 hold cells and 1,033 hold buffers, and sign-off's hold passes at SS, TT and FF in both modes (+0.5 ps)
    * - C7
      - Tile views that keep the SDC's 10 fF port load count it again on the model's load index: tile outputs 27 ps late at the top, which is optimistic for hold there.
      - minor
