@@ -264,3 +264,23 @@ Flat insertion and skew pass for the first time (skew 133.4 ps in run top-3,
 140.6 ps in run top-4), with 3.8 ps of skew to spare: the earliest registers
 are the bank's flag registers at 440.8 ps, the latest the slow leaf at
 ``lane_disable[12]``.
+
+Flat timing on the second round, on the same netlists and extraction::
+
+    FAIL flat_timing setup func SS worst slack -16.3 ps, total -41.4 ps, 3 endpoints failing, 14 tiles, parasitics read (op_format[0] to u_decode.s0_lane_enable[2]$_DFF_P_/D)
+    PASS flat_timing hold func FF worst slack 0.5 ps, total 0.0 ps, 0 endpoints failing, 14 tiles, parasitics read (u_register_bank.lane_flags[50]$_SDFF_PN0_/QN to u_register_bank.lane_flags[63]$_SDFF_PN0_/SI)
+
+The three setup misses are the first round's port paths; flat hold passes.
+
+What stays open, and what is next
+---------------------------------
+
+* drc: the trunk rule's width, fixed in clock_trunk.tcl from the next tree
+  stage on; the run must start again from the tree stage.
+* Clock slew on 3 pins of one register bank leaf: split a far leaf's
+  registers into groups, one buffer each, in the first ECO round.
+* Flat setup on three port paths (−16.3 ps): the top's sign-off takes its
+  port reference at the top's own registers, flat timing at both levels';
+  repairing these paths against the flat reference in the ECO stage is the
+  next step.
+* A full sign-off with drc on one clean ``make signoff``.

@@ -53,7 +53,7 @@ d9c1424). Those of the tile come from run tile-3
 | Clock skew at the port registers | at most 47.15 ps | passes (86.0 ps in top-3) | top-5 second ECO round, sign-off clocks check, 84556f9 |
 | Clock pin slew | at most 60 ps at TT | 151.2 ps on 3 of 4,188 pins, one register bank leaf (312 ps on 100 in top-3) | top-5 second ECO round, sign-off clocks check, 84556f9 |
 | Data slew | at most 320 ps | passes (389.5 ps on 135 pins in top-3) | top-5 second ECO round, sign-off, 84556f9 |
-| Flat setup and hold across the levels | slack ≥ 0 | setup −16.3 ps, 3 top port paths, none across the tile boundary (−97.8 ps and 416 endpoints in top-3) | top-5 second ECO round, flat on sign-off's extraction, 84556f9 |
+| Flat setup and hold across the levels | slack ≥ 0 | setup −16.3 ps, 3 top port paths, none across the tile boundary (−97.8 ps and 416 endpoints in top-3); hold at FF +0.5 ps | top-5 second ECO round, flat on sign-off's extraction, 84556f9 |
 | SLVT share | at most 35% | tile 8.2%, top 4.5% | tile-3, top-5 second ECO round |
 | Register fanout in a tile | at most 64 | worst 61 | scripts/check_fanout.tcl on the routed tile, tile-3 |
 | Per-stage routed setup slack, tile, at SS | by pipeline cycle | cycles 1 to 7: +9.9, +6.1, +105.6, +17.1, +18.9, +42.2, +393.8 ps; clock gate enables +103.8 ps; no failing endpoint; hold at FF at least +4.6 ps | make stage-slack, runs/tile-3-stage-slack.rst, tile-3 |
