@@ -130,6 +130,17 @@ below the table give the cause and fix of each run.
      - 0 (router); sign-off drc: 12 width markers on the clock trunk
      - 14 tiles and 4,093 own
      - 30,760 own
+   * - top-5 (second ECO round)
+     - ``vfma_top``
+     - 0e046f1
+     - sign-off of parasitics, slack, clocks and electrical; flat checks
+     - +4.9 (sign-off); −16.3 flat (3 port paths)
+     - 0 (sign-off); −41.4 flat
+     - +0.5 (sign-off, worst of SS, TT, FF); +0.5 flat at FF
+     - 0
+     - 0 (router); drc not run again (trunk unchanged)
+     - 14 tiles and own cells of the first round plus 9 hold buffers
+     - 30,763 own
 
 Rows of sign-off runs give sign-off's extracted figures; the other rows give
 the flow's own timing at the stage reached.
