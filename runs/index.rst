@@ -139,7 +139,7 @@ below the table give the cause and fix of each run.
      - +0.5 (sign-off, worst of SS, TT, FF); +0.5 flat at FF
      - 0
      - 0 (router); drc not run again (trunk unchanged)
-     - 14 tiles and own cells of the first round plus 9 hold buffers
+     - not measured (first round: 14 tiles and 4,093 own)
      - 30,763 own
 
 Rows of sign-off runs give sign-off's extracted figures; the other rows give
