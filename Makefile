@@ -204,13 +204,14 @@ stage-slack:
 	  openroad -no_splash -no_init -threads 1 -exit flow/tile/stage_slack.tcl
 	cp $(SLACK_DIR)/$(SLACK_RUN)-stage-slack.rst runs/
 
-# The whole build from a clean checkout, then the full sign-off of each level.
+# The whole build from a clean checkout, then the full sign-off of each level,
+# each writing its figures to runs/signoff.csv for the run record.
 # Every step runs, so that one run shows every miss; make fails at the end if any did.
 signoff: tile-views
 	$(MAKE) top-eco tile-feed top-feed
 	status=0; \
-	signoff run signoff/vfma_tile.toml -j $(CORES) || status=1; \
-	signoff run signoff/vfma_top.toml -j $(CORES) || status=1; \
+	signoff run signoff/vfma_tile.toml -j $(CORES) --record || status=1; \
+	signoff run signoff/vfma_top.toml -j $(CORES) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
