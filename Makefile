@@ -35,7 +35,8 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: test vectors model-test selftest selftest-full function function-tile function-top \
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
         top-synth top-gp top-place top-cts top-route top-final top-eco \
-        early early-tile early-top tile-early-views tile-feed floorplan-check own-checks signoff views clean
+        early early-tile early-top tile-early-views tile-feed floorplan-check own-checks own-checks-tile own-checks-top four-state \
+        top-floorplan signoff views clean
 
 # CI: the README's test command. Run it with make -j4: the sign-off function
 # checks of both levels, the tile flow and the top's synthesis go side by side.
@@ -93,6 +94,9 @@ tile-views: tile-final
 # Top flow, on the tile's views
 top-synth:
 	$(TOP_ORFS) synth
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
 
 top-gp:
 	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb
@@ -176,15 +180,24 @@ TOP_SIGNOFF  := build/signoff/vfma_top
 FLAT := -top $(TOP_SIGNOFF)/layout/final.v -tile $(TILE_SIGNOFF)/layout/final.v -sdc constraints/vfma_top.sdc \
   -top_spef $(TOP_SIGNOFF)/parasitics/SS.spef -tile_spef $(TILE_SIGNOFF)/parasitics/SS.spef
 
-own-checks:
+own-checks: own-checks-tile four-state own-checks-top
+
+# On the tile's final database alone
+own-checks-tile:
 	scripts/check_fanout.tcl $(TILE_FINAL).odb
 	scripts/check_vt_mix.tcl $(TILE_FINAL).odb
-	scripts/check_vt_mix.tcl $(TOP_FINAL).odb
 	scripts/check_chains.tcl $(TILE_FINAL).odb
-	scripts/check_chains.tcl $(TOP_FINAL).odb
 	bash scripts/scan_shift.sh $(TILE_FINAL).odb
-	bash scripts/scan_shift.sh $(TOP_FINAL).odb
+
+# On the RTL alone
+four-state:
 	bash scripts/four_state.sh
+
+# On the top's final database, and flat on both levels' sign-off netlists
+own-checks-top:
+	scripts/check_vt_mix.tcl $(TOP_FINAL).odb
+	scripts/check_chains.tcl $(TOP_FINAL).odb
+	bash scripts/scan_shift.sh $(TOP_FINAL).odb
 	scripts/clock_latency.tcl $(FLAT)
 	scripts/flat_timing.tcl $(FLAT) -report_dir build/checks/flat_timing
 
@@ -205,14 +218,30 @@ stage-slack:
 	cp $(SLACK_DIR)/$(SLACK_RUN)-stage-slack.rst runs/
 
 # The whole build from a clean checkout, then the full sign-off of each level,
-# each writing its figures to runs/signoff.csv for the run record.
-# Every step runs, so that one run shows every miss; make fails at the end if any did.
-signoff: tile-views
-	$(MAKE) top-eco tile-feed top-feed
+# each writing its figures to runs/signoff.csv for the run record, and the own
+# checks. What needs only the RTL or the tile runs beside the top's flow, whose
+# twelve threads leave three: the four-state check from the start (one thread,
+# about 40 minutes in Icarus), the tile's own checks once it is routed, and the
+# tile's sign-off at three threads once the top's floorplan has written the
+# tile's IR feed points. Their output goes to build/checks/*.out and is printed
+# when they end. Every step runs, so that one run shows every miss; make fails
+# at the end if any did.
+SIDE := build/checks
+
+signoff:
+	mkdir -p $(SIDE)
 	status=0; \
-	signoff run signoff/vfma_tile.toml -j $(CORES) --record || status=1; \
+	bash scripts/four_state.sh > $(SIDE)/four_state.out 2>&1 & four_state=$$!; \
+	$(MAKE) tile-views || status=1; \
+	$(MAKE) own-checks-tile > $(SIDE)/own_checks_tile.out 2>&1 & tile_checks=$$!; \
+	$(MAKE) top-floorplan tile-feed || status=1; \
+	signoff run signoff/vfma_tile.toml -j 3 --record > $(SIDE)/signoff_tile.out 2>&1 & tile_signoff=$$!; \
+	$(MAKE) top-eco top-feed || status=1; \
+	wait $$tile_signoff || status=1; cat $(SIDE)/signoff_tile.out; \
 	signoff run signoff/vfma_top.toml -j $(CORES) --record || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-top || status=1; \
+	wait $$tile_checks || status=1; cat $(SIDE)/own_checks_tile.out; \
+	wait $$four_state || status=1; cat $(SIDE)/four_state.out; \
 	exit $$status
 
 # Hand-off views of both levels, from the signed-off databases, into build/views
