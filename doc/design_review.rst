@@ -138,4 +138,4 @@ top-5 and top-7.
      - The post-route ECO stage adds clock leaf buffers and then repairs hold while the split leaf nets keep their old extraction and the new nets have none: sign-off then reads hold misses behind the new leaves (−38.0 ps in run top-5, −9.45 ps on 6 bank scan paths in run top-7), and a second round on the first round's extraction could not be routed in run top-7 (DRT-1231 on the first round's routing, also with nothing changed).
      - serious
      - One ECO round, with the registers behind its new leaves timed for hold with a 25 ps guard band over the SDC's 8 ps.
-     - run top-8: the one round put 53 hold buffers where run top-7's first round put 20, and sign-off's hold passes at FF in both modes (+3.7 ps); flat hold passes
+     - run top-8: the one round put 53 hold buffers where run top-7's first round put 20, and sign-off's hold passes at FF in both modes (+3.7 ps); flat hold passes; run release-1 repeated this from a clean checkout with the same figures

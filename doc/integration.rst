@@ -9,15 +9,17 @@ and no back-pressure. The core's scheduler relies on that latency, and the
 register file and bypass network beside the block are balanced to its clock
 insertion delay.
 
-The figures below come from the routed top of run top-8 (the one-round ECO
-stage of commit 519261f on the routed database of run top-7) on the tile of
-run tile-3, made again in run top-7 with the same figures: the runs that the
-current views are made from (runs/top-8-views.rst). Sign-off's own verdict on
-the top is in the README and runs/top-8.rst; the project's flat timing still
-misses setup by 8.7 ps at lane 0's stage 0 gate enable (``op_valid``), which
-the core's timing of the ``op_valid`` port should keep in mind. The views are
-made again from every run that the README names, so every figure here must be
-taken from the manifest's run.
+The figures below come from run release-1, the ``make signoff`` of release
+1.0 (tag ``v1.0``, commit 03c903f) from a clean checkout, and the views of that
+run (runs/release-1-views.rst). That run made both levels again from the
+committed files and repeated runs top-8 and tile-3 exactly (the same netlists,
+extraction and sign-off figures), so a figure first given by one of those runs
+is the same here. Sign-off's verdict on both levels is in the README and
+runs/release-1.rst; the project's flat timing still misses setup by 8.7 ps at
+lane 0's stage 0 gate enable (``op_valid``), which the core's timing of the
+``op_valid`` port should keep in mind. The views are made again from every run
+that the README names, so every figure here must be taken from the manifest's
+run.
 
 Outline and pins
 ----------------
@@ -95,7 +97,7 @@ ps into the decoded operation, 472 ps out of the results, 755 ps each way on
 AXI) count from the mean clock arrival at the block's port registers. The
 register file and the bypass network should therefore be clocked that much
 after the block's clock pin. The table gives the arrival from sign-off's
-clocks report of run top-8, with the skew over the port registers (3,893 on
+clocks report of run release-1 (as in top-8), with the skew over the port registers (3,893 on
 ``core_clk``, 129 on ``axi_clk``).
 
 .. list-table::
@@ -114,7 +116,7 @@ clocks report of run top-8, with the skew over the port registers (3,893 on
 Both skews are within the specification's limits (47.15 ps on ``core_clk``,
 94.3 ps on ``axi_clk``). Measured flat across both levels at SS with sign-off's
 extraction, the insertion delay is at most 539.4 ps and the skew 78.3 ps over
-41,582 registers (``scripts/clock_latency.tcl``, run top-8).
+41,582 registers (``scripts/clock_latency.tcl``, run release-1, as in top-8).
 
 Operation, resets and scan
 --------------------------
@@ -179,7 +181,7 @@ M7 segments cross its M6 straps, and run tile-3 gave 0.35% (2.4 mV). On run top-
 single straps, fed at a modelled bump array with each rail's bumps 50 um
 apart, the top read 1.98% on ``VDD`` and 2.95% on ``VSS``, which is why the
 mesh now has three straps of each rail where it had one. Sign-off's analysis
-of run top-8, fed at the modelled bump array (1,600 ``VDD`` and 2,000 ``VSS``
+of run release-1 (as in top-8), fed at the modelled bump array (1,600 ``VDD`` and 2,000 ``VSS``
 points), gives 1.05% (7.3 mV) at 235.1 mW on the workload at TT; the core
 should land bumps at least that densely or run its own analysis with the
 block's power.
@@ -257,8 +259,8 @@ the worst over the ports named (every operation, AXI and scan port, and the
 first and last bit of every lane's words and flags). Setup and hold give the
 time after (setup) or before (hold) the clock edge at the pin at which the
 input may change, and clock to output the arrival at the pin. The last column
-is the netlist with sign-off's 5% derates, which the models leave out (run
-top-8).
+is the netlist with sign-off's 5% derates, which the models leave out (runs
+top-8 and release-1).
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +348,9 @@ When using the models, note that:
 Not checked
 -----------
 
-* Every figure comes from runs top-8 and tile-3; what they miss stands in the
-  pending list (flat setup at lane 0's stage 0 gate enable).
+* Every figure comes from run release-1 (equal to runs top-8 and tile-3); what
+  it misses stands in the pending list (flat setup at lane 0's stage 0 gate
+  enable).
 * The top's IR drop was measured at a modelled bump array, not at the core's
   real bumps.
 * The abstract LEFs were not checked against their GDS here (sign-off's LEF

@@ -196,6 +196,28 @@ below the table give the cause and fix of each run.
      - 0 (sign-off, 279 windows)
      - 4,104.1
      - 30,870
+   * - release-1 (tile)
+     - ``vfma_tile``
+     - 0e046f1
+     - ``make signoff`` from a clean checkout of 03c903f: the whole build and full sign-off, SIGNOFF PASS, figures of run tile-3
+     - +6.1 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,893
+     - 30,667
+   * - release-1 (top)
+     - ``vfma_top``
+     - 0e046f1
+     - the same ``make signoff``: the whole build, ECO stage and full sign-off, SIGNOFF PASS, figures of run top-8; release 1.0
+     - +4.6 (sign-off); −8.7 flat
+     - 0 (sign-off)
+     - +3.7 at FF (sign-off)
+     - 0
+     - 0 (sign-off, 279 windows)
+     - 4,104.1
+     - 30,870
 
 Rows of sign-off runs give sign-off's extracted figures; the other rows give
 the flow's own timing at the stage reached.
@@ -219,6 +241,8 @@ Records
    top-7
    top-8
    top-8-views
+   release-1
+   release-1-views
    tile-3-stage-slack
    tile-cloning
    top-3-views
