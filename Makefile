@@ -232,7 +232,7 @@ SIDE := build/checks
 signoff:
 	mkdir -p $(SIDE)
 	status=0; \
-	bash scripts/four_state.sh > $(SIDE)/four_state.out 2>&1 & four_state=$$!; \
+	$(MAKE) four-state > $(SIDE)/four_state.out 2>&1 & four_state=$$!; \
 	$(MAKE) tile-views || status=1; \
 	$(MAKE) own-checks-tile > $(SIDE)/own_checks_tile.out 2>&1 & tile_checks=$$!; \
 	$(MAKE) top-floorplan tile-feed || status=1; \

@@ -152,6 +152,18 @@ What stays listed
   arrival of the top's registers and passes the endpoint; the flat check times
   it at the mean over both levels' registers, 20.9 ps later (the ECO stage's
   FLW-0789 line).
+* Mutants that survive in the sign-off samples (at the top the same as in
+  run top-8; the tile's earlier samples were not kept to compare): at the
+  tile, control mutants 92 (``s4_valid`` stuck at 1) and 94 (the
+  valid pipeline's reset term stuck at 1) of vfma_tile_control; at the top,
+  control mutants 102, 103 and 110 (one tile's ``s1_valid`` stuck at 1) and
+  datapath mutants 11 and 24 (runs/function-1.rst gives the top's). The
+  control mutants only open a stage's clock gate while it is idle, or leave
+  the valid pipeline unknown until the first idle cycles have flushed it, and
+  the top masks every result from its own control pipeline, so no port shows
+  them. A test that would catch them, an assertion in the benches that each
+  stage's clock gate enable follows the valid pipeline, is not yet written;
+  they stay listed as weaknesses.
 * Because of that miss, ``make signoff`` ended with a failing status
   (``make: *** [Makefile:233: signoff] Error 1``), as it is written to do when
   any step fails; every other step passed.
