@@ -87,9 +87,9 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 checks on their bad inputs, sign-off's lock, design, bench, coverage and
 mutant checks on both levels, the tile flow through global placement, `signoff run --early`
 on both levels and the floorplan and scan check. CI runs it from `.ci/run`;
-on a fresh clone of commit e1c8b06, in an environment holding only PATH, an
-empty HOME and CI=true, it passed (exit 0) in 21 minutes beside a trial of the
-top's tree stage, most of it the top's mutants, with coverage beside them.
+on a fresh clone of commit bfea0a8, in an environment holding only PATH, an
+empty HOME and CI=true, it passed (exit 0) in 22 minutes, most of it the top's
+mutants, with coverage beside them.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the full
 sign-off of each (writing its figures to runs/signoff.csv) and the own checks;
