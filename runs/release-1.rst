@@ -159,12 +159,12 @@ What stays listed
   control mutants 102, 103 and 110 (one tile's ``s1_valid`` stuck at 1) and
   datapath mutants 11 and 24 (runs/function-1.rst gives the top's). The
   control mutants only open a stage's clock gate while it is idle, or leave
-  the valid pipeline unknown until the first idle cycles have flushed it, and
-  the top masks every result from its own control pipeline, so no port shows
-  them. A test that would catch them, an assertion in the benches that each
-  stage's clock gate enable follows the valid pipeline, is not yet written;
-  they stay listed as weaknesses.
-* Because of that miss, ``make signoff`` ended with a failing status
+  the valid pipeline unknown until the first idle cycles have flushed it. By
+  reasoning, not by proof, a stage opened while idle reloads values computed
+  from registers that hold, so no output changes; sign-off's equivalence proof
+  did not decide them in its time, and a bench may not look inside the design,
+  so no better test has been found. They stay listed as weaknesses.
+* Because of the flat setup miss, ``make signoff`` ended with a failing status
   (``make: *** [Makefile:233: signoff] Error 1``), as it is written to do when
   any step fails; every other step passed.
 
