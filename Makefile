@@ -50,8 +50,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # Own checks seen failing on their bad inputs. The four-state one builds the
-# whole top in Icarus (4 minutes in run release-1, up to 40 in earlier runs),
-# so it is left to selftest-full.
+# whole top in Icarus, so it is left to selftest-full.
 SELFTEST_QUICK := fanout fanout_missing vt_mix chains floorplan_lanes clock_latency flat_timing scan_shift
 
 selftest:
@@ -221,8 +220,8 @@ stage-slack:
 # The whole build from a clean checkout, then the full sign-off of each level,
 # each writing its figures to runs/signoff.csv for the run record, and the own
 # checks. What needs only the RTL or the tile runs beside the top's flow, whose
-# twelve threads leave three: the four-state check from the start (one thread,
-# 5 minutes in run release-1), the tile's own checks once it is routed, and the
+# twelve threads leave three: the four-state check from the start (one thread),
+# the tile's own checks once it is routed, and the
 # tile's sign-off at three threads once the top's floorplan has written the
 # tile's IR feed points. Their output goes to build/checks/*.out and is printed
 # when they end. Every step runs, so that one run shows every miss; make fails

@@ -71,9 +71,9 @@ same committed inputs:
   0.5 um a pixel, is byte-identical with runs/top-8-route.png, so no new
   picture is committed.
 
-The GDS files differ in their time stamps; their content was not compared
-beyond what sign-off's drc check reads (every wire, via, pin and cell of the
-database is in the GDS, no marker in the 279 windows drawn).
+Both levels' GDS files hold the same records in the same order as the earlier
+build's; read record by record, they differ only in the time stamps of the
+library and structure headers (BGNLIB, BGNSTR).
 
 Sign-off
 --------

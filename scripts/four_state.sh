@@ -13,8 +13,8 @@ mkdir -p "$work"
 
 # Build
 # Icarus elaborates the generate scopes of every tile copy against those of all
-# the others, so the 14-lane top is slow to build: 4 minutes in run release-1,
-# up to 40 in earlier runs.
+# the others, so the 14-lane top is slow to build (its times are in the run
+# records and the README).
 if ! timeout 3600 iverilog -g2012 -o "$work/sim.vvp" -s vfma_four_state_tb -P vfma_four_state_tb.LANES="$lanes" \
     tb/models/ICGx1_ASAP7_75t_L.sv "$rtl"/*.sv tb/vfma_four_state_tb.sv >"$work/build.log" 2>&1; then
   cat "$work/build.log"

@@ -44,7 +44,7 @@ earlier run that first gave a figure is named beside it.
 | Throughput | 1 operation per cycle | 1.000 | release-1 top sign-off bench, 03c903f |
 | Lane count | 12 to 16, nearest 460,000 placed cells | 14 (452,186 estimated) | runs/lanes.rst |
 | Outline | about 2.5:1; die at most 7,000 um² (tile) and 137,000 um² (top) | 577.962 × 235.980 um (136,387 um²), 2.45:1; tile 6,929.3 um² | release-1 sign-off goals checks, 03c903f (outline since top-1 to top-4) |
-| Tile utilization | 58% at floorplan | 58.1% (59.8% final) | tile-1; final in release-1 as in tile-3 |
+| Tile utilization | 58% at floorplan | 58.1% (59.8% final) | tile-1; final from tile-3, whose netlist and GDS release-1 repeated |
 | Channels between tiles | at most 12 um | 10.800 to 11.232 um | top-1 |
 | Clock insertion | at most 595 ps, flat | 539.4 ps | release-1, flat on sign-off's extraction, 03c903f |
 | Clock skew | at most 100 ps, flat | 78.3 ps over 41,582 registers (133.4 ps in top-3) | release-1, flat on sign-off's extraction, 03c903f |
