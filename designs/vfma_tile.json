@@ -46,7 +46,8 @@
       "+test=random_bf16",
       "+test=workload",
       "+test=mixed",
-      "+test=stale"
+      "+test=stale",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -147,6 +147,24 @@ format is reserved, and is computed once when the operation is sampled. The
 tile receives it as ``in_valid``. Stage 7 loads zeros through its data inputs
 for a lane whose enable is clear, so that nothing stale is ever shown.
 
+Inside the tile the valid bit travels from stage 1 to stage 5 and only enables
+the clock gate of the stage that the operation enters next. The tile's outputs
+``out_result`` and ``out_flags`` are its stage 6 registers, so they change only
+at the edge that completes an operation and otherwise keep the last result. The
+tile takes the core reset one cycle after the top, from the top's tile reset
+register. A reset sampled by the tile at an edge clears its valid bits. An
+operation whose result is loaded into stage 6 at that same edge still completes,
+every operation that would complete later is dropped, and the outputs keep their
+value until an operation presented after the reset reaches stage 6. An
+operation presented in the first cycle after the reset (the first edge with
+``core_rst_n`` high) is accepted and completes six cycles later.
+
+Because the tile's outputs are reloaded only by completing operations and the
+top's stage 7 loads only when its own valid bit is set, a fault that opens a
+tile's stage gate while the stage is idle, or that keeps its valid bits through
+a reset, changes the tile's outputs only after a reset and never changes a port
+of the block. Tests of that behaviour therefore run at the tile.
+
 Datapath
 --------
 
