@@ -34,7 +34,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test vectors model-test selftest selftest-full function function-tile function-top \
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
-        top-synth top-gp top-place top-cts top-route top-final top-eco \
+        top-synth top-gp top-place top-cts top-route top-final top-eco eco1 \
         early early-tile early-top tile-early-views tile-feed floorplan-check own-checks own-checks-tile own-checks-top four-state \
         top-floorplan signoff views clean
 
@@ -121,18 +121,30 @@ top-final:
 # -9.45 ps at FF there). A second round on the first round's own extraction
 # (runs top-5 to top-7) is gone: on run top-7 its detailed route stopped with
 # DRT-1231, also with nothing changed. Sign-off reads the round's database.
-# eco_round SOURCE_DIR VARIANT
+# eco_round SOURCE_DIR VARIANT SCRIPT
 define eco_round
 	mkdir -p $(TOP_WORK)/results/asap7/vfma_top/$(2)
 	cp $(1)/6_final.odb $(1)/6_final.sdc $(1)/6_final.spef $(TOP_WORK)/results/asap7/vfma_top/$(2)/
 	rm -f $(TOP_WORK)/results/asap7/vfma_top/$(2)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=6_eco
 	test -s $(TOP_WORK)/results/asap7/vfma_top/$(2)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
 endef
 
 top-eco: top-final
-	$(call eco_round,$(TOP_RESULTS),eco)
+	$(call eco_round,$(TOP_RESULTS),eco,$(CURDIR)/flow/top/eco.tcl)
+
+# ECO 1 on release 1.0's routed top, which it builds first if it is missing.
+# Its routing depends on the thread count like the flow's, so that is pinned.
+TOP_ECO1 := $(TOP_WORK)/results/asap7/vfma_top/eco1
+ECO_CORES ?= 8
+
+$(TOP_ECO)/6_final.odb:
+	$(MAKE) top-eco
+
+eco1: TOP_FLOW_CORES = $(ECO_CORES)
+eco1: $(TOP_ECO)/6_final.odb
+	$(call eco_round,$(TOP_ECO),eco1,$(CURDIR)/eco/eco1.tcl)
 
 # The tile's IR feed points, where the top's M7 straps cross its M6 pins
 tile-feed:
@@ -170,13 +182,13 @@ early-top: tile-early-views
 floorplan-check: tile-gp
 	$(PYTHON) scripts/check_floorplan.py --tile $(TILE_RESULTS)/3_3_place_gp.odb
 
-# The own checks on the final databases of both levels
+# The own checks on the final databases of both levels, the top's after ECO 1
 TILE_FINAL := $(TILE_RESULTS)/6_final
-TOP_FINAL  := $(TOP_ECO)/6_final
+TOP_FINAL  := $(TOP_ECO1)/6_final
 # Flat timing reads the netlists and parasitics that sign-off extracted. The kit
 # has one set of RC rules, so the SS extraction serves the FF jobs too.
 TILE_SIGNOFF := build/signoff/vfma_tile
-TOP_SIGNOFF  := build/signoff/vfma_top
+TOP_SIGNOFF  := build/signoff/vfma_top_eco1
 FLAT := -top $(TOP_SIGNOFF)/layout/final.v -tile $(TILE_SIGNOFF)/layout/final.v -sdc constraints/vfma_top.sdc \
   -top_spef $(TOP_SIGNOFF)/parasitics/SS.spef -tile_spef $(TILE_SIGNOFF)/parasitics/SS.spef
 
@@ -217,16 +229,19 @@ stage-slack:
 	  openroad -no_splash -no_init -threads 1 -exit flow/tile/stage_slack.tcl
 	cp $(SLACK_DIR)/$(SLACK_RUN)-stage-slack.rst runs/
 
-# The whole build from a clean checkout, then the full sign-off of each level,
-# each writing its figures to runs/signoff.csv for the run record, and the own
-# checks. What needs only the RTL or the tile runs beside the top's flow, whose
-# twelve threads leave three: the four-state check from the start (one thread),
-# the tile's own checks once it is routed, and the
-# tile's sign-off at three threads once the top's floorplan has written the
-# tile's IR feed points. Their output goes to build/checks/*.out and is printed
+# The whole build from a clean checkout, release 1.0 and ECO 1 on it, then the
+# full sign-off of each level and of the ECO, each writing its figures to
+# runs/signoff.csv for the run record, and the own checks on the ECO's database.
+# What needs only the RTL or the tile runs beside the top's flow, whose twelve
+# threads leave three: the four-state check from the start (one thread), the
+# tile's own checks once it is routed, and the tile's sign-off at three threads
+# once the top's floorplan has written the tile's IR feed points. Release 1.0's
+# sign-off then runs on half of CORES beside the ECO stage (eight threads) and
+# the ECO's sign-off (the other half). Their output goes to build/checks/*.out and is printed
 # when they end. Every step runs, so that one run shows every miss; make fails
 # at the end if any did.
 SIDE := build/checks
+HALF_CORES := $(shell echo $$(( ($(CORES) + 1) / 2 )))
 
 signoff:
 	mkdir -p $(SIDE)
@@ -238,16 +253,20 @@ signoff:
 	signoff run signoff/vfma_tile.toml -j 3 --record > $(SIDE)/signoff_tile.out 2>&1 & tile_signoff=$$!; \
 	$(MAKE) top-eco top-feed || status=1; \
 	wait $$tile_signoff || status=1; cat $(SIDE)/signoff_tile.out; \
-	signoff run signoff/vfma_top.toml -j $(CORES) --record || status=1; \
+	signoff run signoff/vfma_top.toml -j $(HALF_CORES) --record > $(SIDE)/signoff_top.out 2>&1 & top_signoff=$$!; \
+	$(MAKE) eco1 || status=1; \
+	signoff run signoff/vfma_top_eco1.toml -j $(HALF_CORES) --record || status=1; \
+	wait $$top_signoff || status=1; cat $(SIDE)/signoff_top.out; \
 	$(MAKE) -k own-checks-top || status=1; \
 	wait $$tile_checks || status=1; cat $(SIDE)/own_checks_tile.out; \
 	wait $$four_state || status=1; cat $(SIDE)/four_state.out; \
 	exit $$status
 
-# Hand-off views of both levels, from the signed-off databases, into build/views
-# with a manifest. TOP_RUN and TILE_RUN name the runs in the manifest.
+# Hand-off views of both levels, from the signed-off databases (the top's after
+# ECO 1), into build/views with a manifest. TOP_RUN and TILE_RUN name the runs in
+# the manifest.
 views: signoff
-	TOP_RESULTS=$(TOP_ECO) TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_WORK)/views \
+	TOP_RESULTS=$(TOP_ECO1) TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_WORK)/views \
 	  TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) VIEWS=build/views \
 	  $(if $(TOP_RUN),TOP_RUN='$(TOP_RUN)') $(if $(TILE_RUN),TILE_RUN='$(TILE_RUN)') bash flow/views.sh
 
