@@ -10,7 +10,7 @@ register file and bypass network beside the block are balanced to its clock
 insertion delay.
 
 The figures below come from run release-1, the ``make signoff`` of release
-1.0 (tag ``v1.0``, commit 03c903f) from a clean checkout, and the views of that
+1.0 (commit 03c903f) from a clean checkout, and the views of that
 run (runs/release-1-views.rst). That run made both levels again from the
 committed files and repeated runs top-8 and tile-3 exactly (the same netlists,
 extraction and sign-off figures), so a figure first given by one of those runs

@@ -5,11 +5,15 @@
 # buffers, so its clock pin comes about 70 ps before its registers'. At the
 # west end of the op_valid trunk that left lane 0's gate 8.7 ps short of setup
 # against the flat port reference in release 1.0. A second buffer after the
-# gate's clock pad gives the enable about 20 ps more of the cycle at SS. The
-# gate's 192 operand registers come that much later too: their operand inputs
-# gain it, and their paths into the tile, 250 ps clear, lose it. Lane 1's gate
-# (0.5 ps clear) is left alone, because its registers' paths into the tile
-# have only 8 ps.
+# gate's clock pad gives the enable more of the cycle at SS. The gate's 192
+# operand registers come that much later too: their operand inputs gain it,
+# their paths into the tile, 250 ps clear, lose it, and so do the scan paths
+# that enter them from registers of lane 1's gate, whose hold at FF had 15.2 ps
+# in release 1.0. A BUFx4 took that and 0.3 ps more in this stage's third
+# trial; the kit's Liberty tables give a BUFx4f about 18 ps at SS and 10 at FF
+# on this net, against 24 and 15 for the BUFx4 (eco/buffer_delays.sh), so the
+# stage uses a BUFx4f. Lane 1's gate (0.5 ps clear) is left alone, because its
+# registers' paths into the tile have only 8 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -23,7 +27,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set lanes {0}
-set buffer_cell BUFx4_ASAP7_75t_SL
+set buffer_cell BUFx4f_ASAP7_75t_SL
 
 # The gates, by lane
 set gates {}

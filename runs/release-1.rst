@@ -7,7 +7,7 @@ invocation. The RTL is that of commit 0e046f1, the flow that of commit 519261f
 (one comment changed since, in 3a1de99; the tile at eight threads, the top at
 twelve), and the make target that of
 commit 03c903f, which runs the RTL-only and tile-only steps beside the top's
-flow. Commit 03c903f carries the tag ``v1.0``. The commit that records this run
+flow. Release 1.0 is commit 03c903f (the README's table of releases). The commit that records this run
 changes only records, documents and comments (in the Makefile,
 scripts/four_state.sh and signoff/pending); no command of the flow, the own
 checks or sign-off changed.
@@ -159,11 +159,22 @@ What stays listed
   control mutants 102, 103 and 110 (one tile's ``s1_valid`` stuck at 1) and
   datapath mutants 11 and 24 (runs/function-1.rst gives the top's). The
   control mutants only open a stage's clock gate while it is idle, or leave
-  the valid pipeline unknown until the first idle cycles have flushed it. By
-  reasoning, not by proof, a stage opened while idle reloads values computed
-  from registers that hold, so no output changes; sign-off's equivalence proof
-  did not decide them in its time, and a bench may not look inside the design,
-  so no better test has been found. They stay listed as weaknesses.
+  the valid pipeline unknown until the first idle cycles have flushed it.
+  After this run the tile's bench gained a test that does see the tile's two
+  (commit b013f00): the tile's outputs must hold between results, and a reset
+  in mid-traffic must drop every operation still in stages 1 to 5. Mutant 92
+  and mutant 94 (which the draw places on ``s2_valid``'s reset) fail it, so
+  the tile's sample now catches 30 of 30 and 20 of 20. The top's three cannot
+  be seen at the block's ports, because stage 7 loads only on the top's own
+  valid bit and a tile's stages are reloaded whole by the next operation
+  (specification, "Pipeline"); faults of the same kind in the tile's own
+  sample (92, 94) are what its new test catches. The top's datapath mutants 11 and 24 stay listed.
+* Mutant scores are those of this run's samples. A clean ``make signoff`` of
+  commit f86adb5 on another machine (``CORES=14``, 2 hours 20 minutes)
+  repeated this run's figures and its flat setup miss, and gave the top's
+  control mutants 90% (18 of 20, mutant 103 set aside by the command and
+  another drawn) where this run gave 85%, with 102 and 110 surviving in both.
+  The share can move between runs of the same commit while the survivors stay.
 * Because of the flat setup miss, ``make signoff`` ended with a failing status
   (``make: *** [Makefile:233: signoff] Error 1``), as it is written to do when
   any step fails; every other step passed.
@@ -171,6 +182,6 @@ What stays listed
 Release
 -------
 
-Release 1.0 is commit 03c903f, tagged ``v1.0``: both levels give SIGNOFF PASS
+Release 1.0 is commit 03c903f: both levels give SIGNOFF PASS
 from its clean checkout, and every own check passes except the flat setup miss
 above. The hand-off views of this run are in runs/release-1-views.rst.
