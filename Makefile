@@ -36,7 +36,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
         top-synth top-gp top-place top-cts top-route top-final top-eco eco1 \
         early early-tile early-top tile-early-views tile-feed floorplan-check own-checks own-checks-tile own-checks-top four-state \
-        top-floorplan signoff views clean
+        top-floorplan signoff views clean eco1-paths
 
 # CI: the README's test command. Run it with make -j4: the sign-off function
 # checks of both levels, the tile flow and the top's synthesis go side by side.
@@ -145,6 +145,17 @@ $(TOP_ECO)/6_final.odb:
 eco1: TOP_FLOW_CORES = $(ECO_CORES)
 eco1: $(TOP_ECO)/6_final.odb
 	$(call eco_round,$(TOP_ECO),eco1,$(CURDIR)/eco/eco1.tcl)
+
+# ECO 1's paths before and after, in sign-off's functional mode on the flow's
+# extraction (a report: build/checks/eco1_paths_*.log)
+eco1-paths:
+	mkdir -p $(SIDE)
+	for variant in eco eco1; do for corner in slow fast; do \
+	  log=$(SIDE)/eco1_paths_$${variant}_$$corner.log; \
+	  $(TOP_ORFS) FLOW_VARIANT=$$variant CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/eco/eco1_paths.tcl \
+	    RUN_LOG_NAME_STEM=7_eco1_paths_$$corner > $$log 2>&1 || exit 1; \
+	  grep -q 'FLW-0811' $$log || { echo "eco1-paths: no report in $$log" >&2; exit 1; }; \
+	done; done
 
 # The tile's IR feed points, where the top's M7 straps cross its M6 pins
 tile-feed:
