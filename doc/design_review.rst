@@ -48,7 +48,7 @@ top-5 and top-7.
      - Scan enable held at one value in both modes leaves its fall before capture untimed across every SE pin and clock gate.
      - moderate
      - In ``shift`` ``scan_en`` is a timed input with its port budget and no case analysis.
-     - ``signoff run`` timing in both modes at both levels: the tile passes ``shift`` at every corner (runs tile-2 and tile-3), the top's ``shift`` run misses hold by 20.8 ps at FF on the top chains' SI pins at decode's lane enable registers (run top-3, signoff/pending), while its scan inputs, which missed by 16 ps in run top-2, now meet; scripts/scan_shift.sh with a capture cycle passes on all 10 chains of the routed tile (run tile-3) and all 20 of the routed top (run top-3)
+     - ``signoff run`` timing in both modes at both levels: the tile passes ``shift`` at every corner (runs tile-2 and tile-3), the top's ``shift`` run misses hold by 20.8 ps at FF on the top chains' SI pins at decode's lane enable registers (run top-3, signoff/pending), while its scan inputs, which missed by 16 ps in run top-2, now meet; scripts/scan_shift.sh with a capture cycle passes on all 10 chains of the routed tile (run tile-3) and all 20 of the routed top (run top-3); run release-1.1 (release 1.1): the top's ``shift`` passes hold at every corner, +3.7 ps at FF in sign-off and in the flat check, and scan shift passes on all 30 chains
    * - R7
      - A flag hand-over that waits for an ``axi_clk`` edge records flags raised during an AXI reset, and a core reset on the middle core edge loses flags of an operation already delivered.
      - moderate
@@ -68,7 +68,7 @@ top-5 and top-7.
      - Insertion budget misses the tap-to-tile segment, and a 260 ps tile tree puts the farthest flop at 600 ps.
      - serious
      - 300 ps trunk, 40 ps tap to tile pin, 220 ps in the tile, band registers padded, tile share checked by a trial tree.
-     - run tile-1: 275 to 350 ps; redesigned in run tile-2 to 198 to 226 ps routed; scripts/clock_latency.tcl on both routed levels: every tile flop at 515.8 to 583.8 ps in run top-2 and 520.0 to 583.4 ps in run top-3; the top's registers reach 599.9 ps (top-2) and 626.9 ps (top-3), both at decode's lane enables, so the cap is missed and the skew (119.7 and 133.4 ps) misses 100 (signoff/pending, flat_clock_latency)
+     - run tile-1: 275 to 350 ps; redesigned in run tile-2 to 198 to 226 ps routed; scripts/clock_latency.tcl on both routed levels: every tile flop at 515.8 to 583.8 ps in run top-2 and 520.0 to 583.4 ps in run top-3; the top's registers reach 599.9 ps (top-2) and 626.9 ps (top-3), both at decode's lane enables, so the cap is missed and the skew (119.7 and 133.4 ps) misses 100 (then listed as flat_clock_latency); run release-1.1 (release 1.1, on ECO 1's database): insertion 539.3 ps and skew 77.8 ps over 41,582 registers, both passing
    * - R11
      - Data registers used as selects (shift amounts, anticipated counts, sum sign, Booth digits) reach about 160 cell inputs.
      - moderate
@@ -98,7 +98,7 @@ top-5 and top-7.
      - ``op_lane_mask`` bits entering with the operation in one channel: the outer columns' stage 0 gate enables run up to 300 um and miss setup by 50 ps at SS.
      - serious
      - Each mask bit enters over its own lane's column; ``op_valid`` runs on a trunk with one repeater a column, and each enable's AND sits by its gate.
-     - run top-5: with resistance-aware layer assignment at global routing (lane 0 at +23.9 ps there), sign-off's setup and flat timing find no gate enable among their misses (run top-4: −39.9 ps flat at lane 0); the floorplan check holds each mask pin over its column and fails on run top-3's pin plan; run top-7, with the ECO stage timing inputs from the flat reference: flat timing −8.3 ps at lane 0's gate enable, the one setup miss, which sizing and a trial with buffering did not move; a listed miss after three attempts (signoff/pending)
+     - run top-5: with resistance-aware layer assignment at global routing (lane 0 at +23.9 ps there), sign-off's setup and flat timing find no gate enable among their misses (run top-4: −39.9 ps flat at lane 0); the floorplan check holds each mask pin over its column and fails on run top-3's pin plan; run top-7, with the ECO stage timing inputs from the flat reference: flat timing −8.3 ps at lane 0's gate enable, the one setup miss, which sizing and a trial with buffering did not move; a listed miss after three attempts in release 1.0 (−8.7 ps, run release-1); run eco-1: one clock buffer after lane 0's gate clock pad, with nothing moved, gives the enable 14.4 ps more of the cycle at SS, and run release-1.1 (release 1.1) passes the flat check, +5.4 ps at lane 0's gate enable and +0.3 ps at lane 1's
    * - C3
      - Tile views written at 0 ps input slew and without the 5% derate: lane 12's ``in_format`` passes by 18 ps on the view and misses by 97.8 ps flat, 612 ps of slew at the pin; all 422 input checks optimistic.
      - serious

@@ -9,17 +9,20 @@ and no back-pressure. The core's scheduler relies on that latency, and the
 register file and bypass network beside the block are balanced to its clock
 insertion delay.
 
-The figures below come from run release-1, the ``make signoff`` of release
-1.0 (commit 03c903f) from a clean checkout, and the views of that
-run (runs/release-1-views.rst). That run made both levels again from the
-committed files and repeated runs top-8 and tile-3 exactly (the same netlists,
-extraction and sign-off figures), so a figure first given by one of those runs
-is the same here. Sign-off's verdict on both levels is in the README and
-runs/release-1.rst; the project's flat timing still misses setup by 8.7 ps at
-lane 0's stage 0 gate enable (``op_valid``), which the core's timing of the
-``op_valid`` port should keep in mind. The views are made again from every run
-that the README names, so every figure here must be taken from the manifest's
-run.
+The figures below come from run release-1.1, the ``make signoff`` of release
+1.1 (commit 3a136bf) from a clean checkout, and the views of that run
+(runs/release-1.1-views.rst), made from the database of ECO 1, one clock
+buffer added to release 1.0's routed top (runs/eco-1.rst). That run made both
+levels again from the committed files and repeated runs top-8 and tile-3
+exactly before the ECO (the same netlists, extraction and sign-off figures),
+so a figure first given by one of those runs and not moved by the ECO is the
+same here. Sign-off's verdict on both levels and on the ECO is in the README
+and runs/release-1.1.rst: every level passes, and every own check, flat timing
+across both levels among them. Lane 1's stage 0 gate enable (``op_valid``)
+has 0.3 ps of flat setup slack, the least of any endpoint, which the core's
+timing of the ``op_valid`` port should keep in mind. The views are made again
+from every run that the README names, so every figure here must be taken from
+the manifest's run.
 
 Outline and pins
 ----------------
@@ -97,7 +100,7 @@ ps into the decoded operation, 472 ps out of the results, 755 ps each way on
 AXI) count from the mean clock arrival at the block's port registers. The
 register file and the bypass network should therefore be clocked that much
 after the block's clock pin. The table gives the arrival from sign-off's
-clocks report of run release-1 (as in top-8), with the skew over the port registers (3,893 on
+clocks report of run release-1.1 (ECO 1's sign-off), with the skew over the port registers (3,893 on
 ``core_clk``, 129 on ``axi_clk``).
 
 .. list-table::
@@ -107,16 +110,17 @@ clocks report of run release-1 (as in top-8), with the skew over the port regist
      - Mean arrival at the port registers, SS, TT, FF (ps)
      - Skew over the port registers, SS, TT, FF (ps)
    * - ``core_clk``
-     - 456.3, 364.2, 315.6
-     - 33.1, 26.0, 21.8
+     - 456.9, 364.7, 316.1
+     - 32.1, 25.3, 21.2
    * - ``axi_clk``
-     - 475.9, 367.9, 308.2
-     - 40.7, 28.8, 22.7
+     - 476.1, 368.1, 308.3
+     - 40.6, 28.7, 22.6
 
 Both skews are within the specification's limits (47.15 ps on ``core_clk``,
 94.3 ps on ``axi_clk``). Measured flat across both levels at SS with sign-off's
-extraction, the insertion delay is at most 539.4 ps and the skew 78.3 ps over
-41,582 registers (``scripts/clock_latency.tcl``, run release-1, as in top-8).
+extraction, the insertion delay is at most 539.3 ps and the skew 77.8 ps over
+41,582 registers (``scripts/clock_latency.tcl``, run release-1.1, on ECO 1's
+database).
 
 Operation, resets and scan
 --------------------------
@@ -181,7 +185,7 @@ M7 segments cross its M6 straps, and run tile-3 gave 0.35% (2.4 mV). On run top-
 single straps, fed at a modelled bump array with each rail's bumps 50 um
 apart, the top read 1.98% on ``VDD`` and 2.95% on ``VSS``, which is why the
 mesh now has three straps of each rail where it had one. Sign-off's analysis
-of run release-1 (as in top-8), fed at the modelled bump array (1,600 ``VDD`` and 2,000 ``VSS``
+of run release-1.1 (ECO 1's sign-off, as in top-8), fed at the modelled bump array (1,600 ``VDD`` and 2,000 ``VSS``
 points), gives 1.05% (7.3 mV) at 235.1 mW on the workload at TT; the core
 should land bumps at least that densely or run its own analysis with the
 block's power.
@@ -259,8 +263,8 @@ the worst over the ports named (every operation, AXI and scan port, and the
 first and last bit of every lane's words and flags). Setup and hold give the
 time after (setup) or before (hold) the clock edge at the pin at which the
 input may change, and clock to output the arrival at the pin. The last column
-is the netlist with sign-off's 5% derates, which the models leave out (runs
-top-8 and release-1).
+is the netlist with sign-off's 5% derates, which the models leave out (run
+release-1.1, ECO 1's database).
 
 .. list-table::
    :header-rows: 1
@@ -272,34 +276,34 @@ top-8 and release-1).
      - Netlist, derated (ps)
    * - ``operand_a`` setup
      - SS
-     - −146.1
-     - −146.1
-     - −111.6
+     - −146.0
+     - −146.0
+     - −111.5
    * - ``op_valid`` setup
      - SS
-     - −135.0
-     - −135.0
-     - −108.4
+     - −143.8
+     - −143.8
+     - −117.6
    * - ``op_lane_mask`` setup
      - SS
-     - −159.1
-     - −159.1
-     - −129.3
+     - −159.0
+     - −159.0
+     - −129.1
    * - ``s_axi_wdata`` setup
      - SS
-     - −234.9
-     - −234.9
-     - −201.7
+     - −234.8
+     - −234.8
+     - −201.6
    * - ``res_data`` clock to output
      - SS
-     - 605.2
-     - 605.6
-     - 635.9
+     - 605.4
+     - 605.8
+     - 636.1
    * - ``s_axi_rdata`` clock to output
      - SS
-     - 773.0
-     - 776.2
-     - 815.0
+     - 772.9
+     - 776.1
+     - 814.9
    * - ``operand_a`` hold
      - FF
      - 247.4
@@ -309,12 +313,12 @@ top-8 and release-1).
      - FF
      - 235.0
      - 235.0
-     - 255.0
+     - 254.9
    * - ``s_axi_wdata`` hold
      - FF
-     - 241.6
-     - 241.6
-     - 259.3
+     - 241.5
+     - 241.5
+     - 259.2
    * - ``res_data`` clock to output
      - FF
      - 395.6
@@ -322,15 +326,15 @@ top-8 and release-1).
      - 415.8
    * - ``s_axi_rdata`` clock to output
      - FF
-     - 462.7
-     - 466.4
-     - 489.7
+     - 462.6
+     - 466.3
+     - 489.6
 
 The setup and hold checks of every compared input agree within 0.1 ps. Clock
-to output is up to 5.3 ps early in the model (``s_axi_bresp`` at FF), and
+to output is up to 5.4 ps early in the model (``s_axi_bresp`` at FF), and
 ``views.sh`` fails when an input differs by more than 1 ps or an output by more
 than 10 ps. The scan outputs are the exception, up to 11.8 ps early at SS
-and 13.2 ps at FF, because their output buffers sit far from the pins and the
+and 13.3 ps at FF, because their output buffers sit far from the pins and the
 model moves only the buffer's delay with the load, not the wire's. They are
 timed at 10 ns only. The whole table is build/views/reports/port_timing.txt.
 
@@ -348,9 +352,8 @@ When using the models, note that:
 Not checked
 -----------
 
-* Every figure comes from run release-1 (equal to runs top-8 and tile-3); what
-  it misses stands in the pending list (flat setup at lane 0's stage 0 gate
-  enable).
+* Every figure comes from run release-1.1 (release 1.1, ECO 1's database of
+  the top); the pending list holds no open item.
 * The top's IR drop was measured at a modelled bump array, not at the core's
   real bumps.
 * The abstract LEFs were not checked against their GDS here (sign-off's LEF

@@ -218,6 +218,39 @@ below the table give the cause and fix of each run.
      - 0 (sign-off, 279 windows)
      - 4,104.1
      - 30,870
+   * - eco-1
+     - ``vfma_top``
+     - 0e046f1
+     - ECO 1 on release 1.0's routed top, five trials: one clock buffer (``BUFx4f_ASAP7_75t_SL``) after lane 0's stage 0 gate clock pad; the final stage ran in run release-1.1
+     - +4.6 (sign-off); +0.3 flat (−8.7 before)
+     - 0 (sign-off)
+     - +3.7 at FF (sign-off)
+     - 0
+     - 0 (sign-off, 279 windows)
+     - 4,104.3
+     - 30,871
+   * - release-1.1 (tile)
+     - ``vfma_tile``
+     - 0e046f1
+     - ``make signoff`` from a clean checkout of 3a136bf: the whole build and full sign-off, SIGNOFF PASS, figures of run tile-3
+     - +6.1 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,893
+     - 30,667
+   * - release-1.1 (top)
+     - ``vfma_top``
+     - 0e046f1
+     - the same ``make signoff``: release 1.0 again (SIGNOFF PASS, figures of run top-8), ECO 1 on it and its own sign-off (SIGNOFF PASS on ``vfma_top_eco1``), every own check passing; release 1.1
+     - +4.6 (sign-off); +0.3 flat
+     - 0 (sign-off)
+     - +3.7 at FF (sign-off, flat the same)
+     - 0
+     - 0 (sign-off, 279 windows)
+     - 4,104.3
+     - 30,871
 
 Rows of sign-off runs give sign-off's extracted figures; the other rows give
 the flow's own timing at the stage reached.
@@ -243,6 +276,9 @@ Records
    top-8-views
    release-1
    release-1-views
+   eco-1
+   release-1.1
+   release-1.1-views
    tile-3-stage-slack
    tile-cloning
    top-3-views

@@ -176,8 +176,10 @@ What stays listed
   another drawn) where this run gave 85%, with 102 and 110 surviving in both.
   The share can move between runs of the same commit while the survivors stay.
 * Because of the flat setup miss, ``make signoff`` ended with a failing status
-  (``make: *** [Makefile:233: signoff] Error 1``), as it is written to do when
-  any step fails; every other step passed.
+  (``make: *** [Makefile:233: signoff] Error 1``: the recipe's status 1, and
+  make's own exit status 2), as it is written to do when any step fails; every
+  other step passed. Run release-1.1 closed the miss with ECO 1
+  (runs/eco-1.rst, runs/release-1.1.rst).
 
 Release
 -------

@@ -25,3 +25,17 @@ vfma_top,setup_slack_ns,0.004612
 vfma_top,synth_cells,10403
 vfma_top,timed_endpoints,29664
 vfma_top,wire_length_um,620575
+vfma_top_eco1,bench_latency_cycles,8
+vfma_top_eco1,bench_ops_per_cycle,1
+vfma_top_eco1,cell_area_um2,4104.26
+vfma_top_eco1,core_area_um2,134634
+vfma_top_eco1,die_area_um2,136387
+vfma_top_eco1,excepted_endpoints,0
+vfma_top_eco1,exceptions,1
+vfma_top_eco1,hold_slack_ns,0.003746
+vfma_top_eco1,period_ns,0.943
+vfma_top_eco1,power_mw,235.14
+vfma_top_eco1,setup_slack_ns,0.004633
+vfma_top_eco1,synth_cells,10403
+vfma_top_eco1,timed_endpoints,29664
+vfma_top_eco1,wire_length_um,620576

@@ -9,57 +9,73 @@ hardened once) stand under a control top (`vfma_top`) that holds the port
 registers, decode, the control pipeline, flag collection and an AXI4-Lite
 register bank, as a hard macro in ASAP7.
 
-![The routed top of runs top-8 and release-1 (the same layout): fourteen lane tiles in two rows, stage 0 registers in the north band, stage 7 in the south band, the AXI logic in the west region](runs/top-8-route.png)
+![The routed top of release 1.1 (run release-1.1, ECO 1's database; flow/scripts/picture.tcl at 0.5 um a pixel): fourteen lane tiles in two rows, stage 0 registers in the north band, stage 7 in the south band, the AXI logic in the west region](runs/eco-1-route.png)
 
-**Not signed off in full.** The `signoff` command gives SIGNOFF PASS at both
-levels, `vfma_tile` and `vfma_top`, in run release-1: one `make signoff` from
-a clean checkout of commit 03c903f, tagged `v1.0` (release 1.0). One of the
-project's own checks still misses, and the project holds its sign-off to
-every own check passing: flat setup across the levels misses by 8.7 ps at one
-endpoint, lane 0's stage 0 gate enable from `op_valid`, after three attempts
-that each changed its cause. It stands in signoff/pending with its cause and
-what would be tried next, and release 1.0 goes out from these databases with
-that miss listed. Every other own check passes. Both levels are routed to GDS
-with no router or drc violation, and the hand-off views are made from them.
-The release run made both levels again from the committed files, at the
-pinned thread counts, and repeated runs tile-3 and top-8 exactly: the same
-netlists, extraction, sign-off figures and layout picture (runs/release-1.rst).
-The RTL is frozen at commit 0e046f1.
+**Signed off, release 1.1.** One `make signoff` from a clean checkout of
+commit 3a136bf (run release-1.1) built release 1.0 and its timing ECO and gave
+SIGNOFF PASS on `vfma_tile`, on `vfma_top` (release 1.0's database) and on the
+ECO's own configuration `vfma_top_eco1`, and every one of the project's own
+checks passed on the ECO's database, flat setup and hold across both levels
+among them. ECO 1 (runs/eco-1.rst) adds one clock buffer after the clock pad of
+lane 0's stage 0 operand gate, on filler sites with nothing moved, and closes
+the one own check that release 1.0 missed (flat setup, −8.7 ps at that gate's
+enable, now +5.4 ps there and +0.3 ps at worst, at lane 1's). Both levels are
+routed to GDS with no router or drc violation. The RTL is frozen at commit
+0e046f1, and release 1.0's constraints and flow are unchanged, so the build
+still makes release 1.0's database exactly.
+
+## Releases
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | 03c903f | release-1 | both levels signed off (SIGNOFF PASS); one own check missed, flat setup −8.7 ps at lane 0's stage 0 gate enable |
+| 1.1 | 3a136bf | release-1.1 | ECO 1 on release 1.0's routed top, with its own sign-off configuration and `[frozen]` table: SIGNOFF PASS at every level and on the ECO, every own check passing |
+
+The repository carries no tag; this table names each release's commit.
 
 ## Targets and measured results
 
-Every figure below comes from run release-1, `make signoff` on a clean
-checkout of commit 03c903f (tag `v1.0`; RTL 0e046f1, flow of commit 519261f,
-the tile at eight threads and the top at twelve), with sign-off's extraction.
-That run repeated the figures of runs tile-3 and top-8 exactly, so the
-earlier run that first gave a figure is named beside it.
+Every figure below comes from run release-1.1, `make signoff` on a clean
+checkout of commit 3a136bf (RTL 0e046f1; release 1.0's flow, the tile at
+eight threads and the top at twelve; ECO 1 at eight), with sign-off's
+extraction. The top's figures are those of the ECO's sign-off
+(`vfma_top_eco1`) and of the own checks on the ECO's database. Release 1.0's
+figures, from run release-1, are in runs/release-1.rst; runs release-1.1,
+release-1, top-8 and tile-3 give the same tile, and the same top but for the
+ECO.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile, extracted at SS | 943 ps, setup slack ≥ 0 | +6.1 ps | release-1 tile sign-off, 03c903f (first in tile-3) |
-| Hold, tile, extracted at FF | ≥ 0 | +4.6 ps | release-1 tile sign-off, 03c903f (first in tile-3) |
-| Core clock, top, extracted at SS | 943 ps, setup slack ≥ 0 | +4.6 ps, both modes, every corner (−50.0 ps in top-3) | release-1 top sign-off slack check, 03c903f (first in top-8) |
-| Hold, top, extracted | ≥ 0 | +3.7 ps at FF, +12.0 ps at TT, +21.5 ps at SS, both modes (−20.8 ps in top-3, −9.45 ps in top-7) | release-1 top sign-off slack check, 03c903f (first in top-8) |
-| Latency | 8 cycles | 8 | release-1 top sign-off bench, 03c903f |
-| Throughput | 1 operation per cycle | 1.000 | release-1 top sign-off bench, 03c903f |
+| Core clock, tile, extracted at SS | 943 ps, setup slack ≥ 0 | +6.1 ps | release-1.1 tile sign-off, 3a136bf (first in tile-3) |
+| Hold, tile, extracted at FF | ≥ 0 | +4.6 ps | release-1.1 tile sign-off, 3a136bf (first in tile-3) |
+| Core clock, top, extracted at SS | 943 ps, setup slack ≥ 0 | +4.6 ps, both modes, every corner (−50.0 ps in top-3) | release-1.1 ECO sign-off slack check, 3a136bf |
+| Hold, top, extracted | ≥ 0 | +3.7 ps at FF, +11.6 ps at TT, +21.0 ps at SS, both modes (−20.8 ps in top-3, −9.45 ps in top-7) | release-1.1 ECO sign-off slack check, 3a136bf |
+| Latency | 8 cycles | 8 | release-1.1 ECO sign-off bench, 3a136bf |
+| Throughput | 1 operation per cycle | 1.000 | release-1.1 ECO sign-off bench, 3a136bf |
 | Lane count | 12 to 16, nearest 460,000 placed cells | 14 (452,186 estimated) | runs/lanes.rst |
-| Outline | about 2.5:1; die at most 7,000 um² (tile) and 137,000 um² (top) | 577.962 × 235.980 um (136,387 um²), 2.45:1; tile 6,929.3 um² | release-1 sign-off goals checks, 03c903f (outline since top-1 to top-4) |
-| Tile utilization | 58% at floorplan | 58.1% (59.8% final) | tile-1; final from tile-3, whose netlist and GDS release-1 repeated |
+| Outline | about 2.5:1; die at most 7,000 um² (tile) and 137,000 um² (top) | 577.962 × 235.980 um (136,387 um²), 2.45:1; tile 6,929.3 um² | release-1.1 sign-off goals checks, 3a136bf (outline since top-1 to top-4) |
+| Tile utilization | 58% at floorplan | 58.1% (59.8% final) | tile-1; final from tile-3, whose netlist and GDS release-1 and release-1.1 repeated |
 | Channels between tiles | at most 12 um | 10.800 to 11.232 um | top-1 |
-| Clock insertion | at most 595 ps, flat | 539.4 ps | release-1, flat on sign-off's extraction, 03c903f |
-| Clock skew | at most 100 ps, flat | 78.3 ps over 41,582 registers (133.4 ps in top-3) | release-1, flat on sign-off's extraction, 03c903f |
-| Clock skew at the port registers | at most 47.15 ps | 33.1 ps on core_clk, 40.7 ps on axi_clk (limit 94.3) at SS (86.0 ps in top-3) | release-1 top sign-off clocks check, 03c903f |
-| Clock pin slew | at most 60 ps at TT | 30.2 ps at worst (312 ps on 100 pins in top-3) | release-1 top sign-off clocks check, 03c903f |
-| Data slew | at most 320 ps | passes (389.5 ps on 135 pins in top-3) | release-1 top sign-off electrical check, 03c903f |
-| Flat setup and hold across the levels | slack ≥ 0 | setup −8.7 ps on 1 endpoint, lane 0's stage 0 gate enable from op_valid (listed miss); hold at FF +3.7 ps; no path across the tile boundary fails (−97.8 ps and 416 endpoints in top-3) | release-1, flat on sign-off's extraction, 03c903f |
-| SLVT share | at most 35% | tile 8.2%, top 4.5% | release-1 own checks, 03c903f |
-| Register fanout in a tile | at most 64 | worst 61 | scripts/check_fanout.tcl on the routed tile, release-1, 03c903f |
-| Per-stage routed setup slack, tile, at SS | by pipeline cycle | cycles 1 to 7: +9.9, +6.1, +105.6, +17.1, +18.9, +42.2, +393.8 ps; clock gate enables +103.8 ps; no failing endpoint; hold at FF at least +4.6 ps | make stage-slack, runs/tile-3-stage-slack.rst, tile-3 (the tile of release-1 has the same netlist and figures) |
+| Clock insertion | at most 595 ps, flat | 539.3 ps | release-1.1, flat on sign-off's extraction, 3a136bf |
+| Clock skew | at most 100 ps, flat | 77.8 ps over 41,582 registers (133.4 ps in top-3) | release-1.1, flat on sign-off's extraction, 3a136bf |
+| Clock skew at the port registers | at most 47.15 ps | 32.1 ps on core_clk, 40.6 ps on axi_clk (limit 94.3) at SS (33.1 ps on core_clk in release 1.0, 86.0 ps in top-3) | release-1.1 ECO sign-off clocks check, 3a136bf |
+| Clock pin slew | at most 60 ps at TT | 30.2 ps at worst (312 ps on 100 pins in top-3) | release-1.1 ECO sign-off clocks check, 3a136bf |
+| Data slew | at most 320 ps | passes (389.5 ps on 135 pins in top-3) | release-1.1 ECO sign-off electrical check, 3a136bf |
+| Flat setup and hold across the levels | slack ≥ 0 | setup +0.3 ps at SS (lane 1's stage 0 gate enable; lane 0's, −8.7 ps in release 1.0, +5.4 ps); hold +3.7 ps at FF, both modes (−97.8 ps and 416 endpoints in top-3) | release-1.1, flat on sign-off's extraction of the ECO's database, 3a136bf |
+| SLVT share | at most 35% | tile 8.2%, top 4.6% (4.5% in release 1.0) | release-1.1 own checks, 3a136bf |
+| Register fanout in a tile | at most 64 | worst 61 | scripts/check_fanout.tcl on the routed tile, release-1.1, 3a136bf |
+| Per-stage routed setup slack, tile, at SS | by pipeline cycle | cycles 1 to 7: +9.9, +6.1, +105.6, +17.1, +18.9, +42.2, +393.8 ps; clock gate enables +103.8 ps; no failing endpoint; hold at FF at least +4.6 ps | make stage-slack, runs/tile-3-stage-slack.rst, tile-3 (the tile of release-1.1 has the same netlist and figures) |
 | High-fanout registers cloned | by region | copies fixed in the RTL (13 format copies at stages 1 and 3, up to 4 per Booth digit, 6 region shifts); the flow clones none; most loads 61, worst copy slack +37.2 ps placed, +6.1 ps routed | flow/tile/clone_report.tcl, runs/tile-cloning.rst, tile-3 |
-| Scan chains | none over 300, none leaving its tile | tile 10 × 267/268, top 20, longest 214; scan shift passes on all 30 | release-1 own checks, 03c903f |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (2.4 mV), fed only at the top's M7 crossings; top 1.05% (7.3 mV), fed at a modelled bump array | release-1 sign-off ir, 03c903f |
-| Mutants caught | 85% and 70% | tile 100% and 90%, top 93.3% and 85.0% | release-1 sign-off mutants, 03c903f |
-| Coverage | 90% of lines and branches | tile 100% and 98.7%, top 100% and 98.8% | release-1 sign-off coverage, 03c903f |
+| Scan chains | none over 300, none leaving its tile | tile 10 × 267/268, top 20, longest 214; scan shift passes on all 30 | release-1.1 own checks, 3a136bf |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (2.4 mV), fed only at the top's M7 crossings; top 1.05% (7.3 mV), fed at a modelled bump array | release-1.1 sign-off ir, 3a136bf |
+| Mutants caught | 85% and 70% | tile 100% and 100% (90% in release 1.0, before the core_reset test), top 93.3% and 85.0% | release-1.1 sign-off mutants (tile, and the ECO's top), 3a136bf |
+| Coverage | 90% of lines and branches | tile 100% and 98.7%, top 100% and 98.8% | release-1.1 sign-off coverage, 3a136bf |
+
+Mutant scores are those of the named run's samples. The command sets some
+mutants aside by rule and draws others, so the share can move between runs of
+the same commit while the survivors stay: a clean `make signoff` of commit
+f86adb5 on another machine gave the top's control mutants 90% (18 of 20)
+where run release-1 gave 85%, with mutants 102 and 110 surviving in both.
 
 ## Status
 
@@ -68,11 +84,11 @@ earlier run that first gave a figure is named beside it.
 | Specification, interface, review table | written (doc/), every review row with its covering test or run |
 | Reference model and vectors | written, self-test passes |
 | RTL, both levels | complete, bit-exact on every vector file; frozen at 0e046f1 |
-| Testbenches | top 12 runs and tile 7 runs pass under sign-off's bench check, on RTL and on the routed netlists |
-| Tile | routed, filled GDS, LEF and SS/TT/FF Liberty, with a setup ECO stage; full sign-off passes (SIGNOFF PASS, runs tile-3 and release-1) |
-| Top | routed and filled GDS with no router or drc violation, through the one-round ECO stage; full sign-off passes (SIGNOFF PASS, runs top-8 and release-1); the ECO stage's earlier second round stopped in the router in run top-7 (DRT-1231) |
-| Hand-off | tile slack by pipeline cycle and register copy record (tile-3); views (`make views`) made from run release-1 (runs/release-1-views.rst) and integration notes on their figures; release 1.0 tagged `v1.0` on commit 03c903f, whose `make signoff` from a clean checkout gave these figures (runs/release-1.rst) |
-| Own checks | fanout, Vt share, chains, scan shift (both levels), four-state, flat timing and flat insertion all ran in run release-1. All pass except flat setup, which misses at one endpoint (−8.7 ps, a listed miss in signoff/pending) |
+| Testbenches | top 12 runs and tile 8 runs pass under sign-off's bench check, on RTL and on the routed netlists; the tile's core_reset test pulses the reset in mid-traffic |
+| Tile | routed, filled GDS, LEF and SS/TT/FF Liberty, with a setup ECO stage; full sign-off passes (SIGNOFF PASS, runs tile-3, release-1 and release-1.1) |
+| Top | routed and filled GDS with no router or drc violation, through the flow's one-round ECO stage (release 1.0; SIGNOFF PASS, runs top-8, release-1 and release-1.1) and ECO 1 on it (`make eco1`; SIGNOFF PASS on `vfma_top_eco1` with its `[frozen]` table and goals, run release-1.1) |
+| Hand-off | tile slack by pipeline cycle and register copy record (tile-3); views (`make views`) from ECO 1's database, run release-1.1 (runs/release-1.1-views.rst); integration notes on their figures |
+| Own checks | fanout, Vt share, chains, scan shift (both levels), four-state, flat timing and flat insertion all ran in run release-1.1 on the ECO's database, and all pass |
 
 ## Tools
 
@@ -87,27 +103,34 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 checks on their bad inputs, sign-off's lock, design, bench, coverage and
 mutant checks on both levels, the tile flow through global placement, `signoff run --early`
 on both levels and the floorplan and scan check. CI runs it from `.ci/run`;
-on a fresh clone of commit bfea0a8, in an environment holding only PATH, an
-empty HOME and CI=true, it passed (exit 0) in 22 minutes, most of it the top's
-mutants, with coverage beside them.
+on a fresh clone of commit a18bafc, in an environment holding only PATH, an
+empty HOME and CI=true, it passed (exit 0) in 21 minutes, most of it the top's
+mutants, with coverage beside them; the commits after it change only records
+and documents.
 
-`make signoff` rebuilds both levels from a clean checkout and runs the full
-sign-off of each (writing its figures to runs/signoff.csv) and the own checks;
-run release-1 took 2 hours 54 minutes with `CORES=14`. The four-state check
-starts at once and the tile's own checks and sign-off (at three threads) run
-beside the top's flow; their output is in build/checks/*.out and is printed at
-the end. The top's flow ends in one post-route ECO round (`make top-eco`) on
-the routed database's extraction, whose database sign-off reads, and `make
-top-feed` writes the top's IR feed points at its modelled bump array. `make
-views` writes the hand-off views of both levels into build/views (after a
-`make signoff`, `make views -o signoff` makes them without the build), and
-`make stage-slack` the tile's routed slack by pipeline cycle. The flow runs
-the tile at eight threads (`FLOW_CORES`) and the top at twelve
-(`TOP_FLOW_CORES`), since placement and routing repeat exactly only at the
-same thread count. `make vectors` regenerates the test vectors from the model.
-The four-state simulation (`scripts/four_state.sh`) runs in `make signoff` and
-`make selftest-full`, not in CI; in run release-1 Icarus built the top in 4
-minutes, where earlier runs took up to 40.
+`make signoff` rebuilds both levels from a clean checkout, release 1.0 and
+ECO 1 on it, and runs the full sign-off of the tile, of release 1.0's top and
+of the ECO (each writing its figures to runs/signoff.csv) and the own checks,
+the top's on the ECO's database. Run release-1.1 took 3 hours 57 minutes with
+`CORES=14`. The four-state check starts at once and the tile's own checks and
+sign-off (at three threads) run beside the top's flow; release 1.0's sign-off
+runs beside the ECO stage, and their output is in build/checks/*.out, printed
+at the end. Every step runs even when one fails, so that one run shows every
+miss; the recipe then ends with status 1, and make exits with status 2 (as in
+run release-1, where the flat setup miss was listed). The top's flow ends in one
+post-route ECO round (`make top-eco`) on the routed database's extraction,
+which is release 1.0's database; `make eco1` runs ECO 1 on it
+(eco/eco1.tcl, at eight threads, `ECO_CORES`), and `make eco1-paths` reports
+the paths that ECO 1 changed, before and after. `make top-feed` writes the
+top's IR feed points at its modelled bump array. `make views` writes the
+hand-off views of both levels, the top's from ECO 1's database, into
+build/views (after a `make signoff`, `make views -o signoff` makes them
+without the build), and `make stage-slack` the tile's routed slack by
+pipeline cycle. The flow runs the tile at eight threads (`FLOW_CORES`) and the
+top at twelve (`TOP_FLOW_CORES`), since placement and routing repeat exactly
+only at the same thread count. `make vectors` regenerates the test vectors
+from the model. The four-state simulation (`scripts/four_state.sh`) runs in
+`make signoff` and `make selftest-full`, not in CI.
 
 ## Layout of the repository
 
@@ -120,6 +143,7 @@ minutes, where earlier runs took up to 40.
 | tests/cases/ | generated vectors and the own checks' bad inputs |
 | constraints/ | SDC by level, modes `func` and `shift` |
 | flow/ | ORFS configuration and hooks per level |
+| eco/ | ECO 1 on release 1.0's routed top (`make eco1`), its path report and the buffer delay table |
 | designs/, signoff/ | design files, sign-off configurations, open items |
 | scripts/ | own checks |
 | runs/ | run table and records |
