@@ -11,8 +11,17 @@ CORES     ?= 4
 FLOW_CORES ?= 8
 TOP_FLOW_CORES ?= 12
 
-TILE_WORK    := build/flow/tile
-TOP_WORK     := build/flow/top
+# Outline: release 1.1's by default, OUTLINE=compact for the compact derivative,
+# which has its own flow settings, build folders and sign-off configurations
+OUTLINE ?= release
+ifeq ($(OUTLINE),compact)
+  VARIANT := _compact
+else ifneq ($(OUTLINE),release)
+  $(error OUTLINE must be release or compact)
+endif
+
+TILE_WORK    := build/flow/tile$(VARIANT)
+TOP_WORK     := build/flow/top$(VARIANT)
 TILE_RESULTS := $(TILE_WORK)/results/asap7/vfma_tile/base
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/vfma_top/base
 TOP_ECO      := $(TOP_WORK)/results/asap7/vfma_top/eco
@@ -24,10 +33,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # ORFS's own steps must run one at a time: its floorplan SDC is a side product
 # with no rule, which a parallel make asks for before it exists.
 TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(CURDIR)/$(TILE_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/flow/tile$(VARIANT)/config.mk WORK_HOME=$(CURDIR)/$(TILE_WORK) \
   DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(FLOW_CORES)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/flow/top$(VARIANT)/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   NUM_CORES=$(TOP_FLOW_CORES) $(TOP_TILE_VIEWS)
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
@@ -36,7 +45,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
         top-synth top-gp top-place top-cts top-route top-final top-eco eco1 \
         early early-tile early-top tile-early-views tile-feed floorplan-check own-checks own-checks-tile own-checks-top four-state \
-        top-floorplan signoff views clean eco1-paths
+        top-floorplan signoff views clean eco1-paths signoff-compact views-compact outer-enables
 
 # CI: the README's test command. Run it with make -j4: the sign-off function
 # checks of both levels, the tile flow and the top's synthesis go side by side.
@@ -89,7 +98,8 @@ tile-final:
 
 # Abstract LEF and one Liberty view per corner, each from its own session
 tile-views: tile-final
-	CORES=$(FLOW_CORES) bash flow/tile/views.sh
+	CORES=$(FLOW_CORES) TILE_CONFIG=$(CURDIR)/flow/tile$(VARIANT)/config.mk TILE_WORK=$(CURDIR)/$(TILE_WORK) \
+	  bash flow/tile/views.sh
 
 # Top flow, on the tile's views
 top-synth:
@@ -157,18 +167,30 @@ eco1-paths:
 	  grep -q 'FLW-0811' $$log || { echo "eco1-paths: no report in $$log" >&2; exit 1; }; \
 	done; done
 
+# The outer columns' stage 0 gate enables (setup at SS) and their registers'
+# hold (at FF), before and after the top's post-route repair, on the flow's
+# extraction (a report: build/checks*/outer_enables_*.log)
+outer-enables:
+	mkdir -p $(SIDE)
+	for variant in base eco; do for corner in slow fast; do \
+	  log=$(SIDE)/outer_enables_$${variant}_$$corner.log; \
+	  $(TOP_ORFS) FLOW_VARIANT=$$variant CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/top/outer_enables.tcl \
+	    RUN_LOG_NAME_STEM=7_outer_enables_$$corner > $$log 2>&1 || exit 1; \
+	  test $$(grep -c 'FLW-0811' $$log) -eq 4 || { echo "outer-enables: no report in $$log" >&2; exit 1; }; \
+	done; done
+
 # The tile's IR feed points, where the top's M7 straps cross its M6 pins
 tile-feed:
-	$(PYTHON) scripts/feed_points.py $(TOP_WORK)/tile_feed_points.txt signoff/vfma_tile_feed.toml
+	$(PYTHON) scripts/feed_points.py $(TOP_WORK)/tile_feed_points.txt signoff/vfma_tile$(VARIANT)_feed.toml
 
 # The top's IR feed points, a bump array over its M9 straps
 .PHONY: top-feed
 top-feed:
-	openroad -no_splash -python -exit scripts/bump_points.py $(TOP_RESULTS)/2_floorplan.odb signoff/vfma_top_feed.toml
+	openroad -no_splash -python -exit scripts/bump_points.py $(TOP_RESULTS)/2_floorplan.odb signoff/vfma_top$(VARIANT)_feed.toml
 
 # The tile's abstract at global placement, for the top's synthesis in CI,
 # where no routed tile exists. The top then reads TOP_TILE_VIEWS.
-TILE_EARLY := build/flow/tile_early
+TILE_EARLY := build/flow/tile_early$(VARIANT)
 
 tile-early-views: tile-gp
 	mkdir -p $(TILE_EARLY)/results $(TILE_EARLY)/views
@@ -183,23 +205,28 @@ tile-early-views: tile-gp
 early: early-tile early-top
 
 early-tile: tile-gp
-	signoff run signoff/vfma_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(CORES)
+	signoff run signoff/vfma_tile$(VARIANT).toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(CORES)
 
 early-top: tile-early-views
 	$(MAKE) top-synth TOP_TILE_VIEWS="TILE_RESULTS=$(CURDIR)/$(TILE_EARLY)/results TILE_VIEWS=$(CURDIR)/$(TILE_EARLY)/views"
-	signoff run signoff/vfma_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CORES)
+	signoff run signoff/vfma_top$(VARIANT).toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CORES)
 
 # Floorplan and scan targets on the placed tile and the flow settings
 floorplan-check: tile-gp
-	$(PYTHON) scripts/check_floorplan.py --tile $(TILE_RESULTS)/3_3_place_gp.odb
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) --tile $(TILE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(SIDE)
+	! $(PYTHON) scripts/check_floorplan.py --level tile --config tests/cases/vfma_tile_utilization_bad.mk \
+	  --limits signoff/vfma_tile.limits.toml --placed $(TILE_RESULTS)/3_3_place_gp.odb \
+	  --floorplan $(TILE_RESULTS)/2_floorplan.odb > $(SIDE)/floorplan_utilization_bad.log 2>&1
+	grep '^FAIL tile utilization' $(SIDE)/floorplan_utilization_bad.log
 
 # The own checks on the final databases of both levels, the top's after ECO 1
 TILE_FINAL := $(TILE_RESULTS)/6_final
-TOP_FINAL  := $(TOP_ECO1)/6_final
+TOP_FINAL  := $(if $(VARIANT),$(TOP_ECO),$(TOP_ECO1))/6_final
 # Flat timing reads the netlists and parasitics that sign-off extracted. The kit
 # has one set of RC rules, so the SS extraction serves the FF jobs too.
-TILE_SIGNOFF := build/signoff/vfma_tile
-TOP_SIGNOFF  := build/signoff/vfma_top_eco1
+TILE_SIGNOFF := build/signoff/vfma_tile$(VARIANT)
+TOP_SIGNOFF  := build/signoff/vfma_top$(if $(VARIANT),$(VARIANT),_eco1)
 FLAT := -top $(TOP_SIGNOFF)/layout/final.v -tile $(TILE_SIGNOFF)/layout/final.v -sdc constraints/vfma_top.sdc \
   -top_spef $(TOP_SIGNOFF)/parasitics/SS.spef -tile_spef $(TILE_SIGNOFF)/parasitics/SS.spef
 
@@ -222,7 +249,7 @@ own-checks-top:
 	scripts/check_chains.tcl $(TOP_FINAL).odb
 	bash scripts/scan_shift.sh $(TOP_FINAL).odb
 	scripts/clock_latency.tcl $(FLAT)
-	scripts/flat_timing.tcl $(FLAT) -report_dir build/checks/flat_timing
+	scripts/flat_timing.tcl $(FLAT) -report_dir $(SIDE)/flat_timing
 
 # Slack by pipeline cycle of the signed-off tile, from its final database and
 # sign-off's extraction of it. The table is committed as runs/RUN-stage-slack.rst,
@@ -251,7 +278,7 @@ stage-slack:
 # the ECO's sign-off (the other half). Their output goes to build/checks/*.out and is printed
 # when they end. Every step runs, so that one run shows every miss; make fails
 # at the end if any did.
-SIDE := build/checks
+SIDE := build/checks$(VARIANT)
 HALF_CORES := $(shell echo $$(( ($(CORES) + 1) / 2 )))
 
 signoff:
@@ -272,6 +299,35 @@ signoff:
 	wait $$tile_checks || status=1; cat $(SIDE)/own_checks_tile.out; \
 	wait $$four_state || status=1; cat $(SIDE)/four_state.out; \
 	exit $$status
+
+# The compact derivative (release 2.0) from a clean checkout: its tile, its top
+# with the post-route repair, the sign-off of both levels and the own checks on
+# their databases, in the same order and thread counts as make signoff.
+ifeq ($(OUTLINE),compact)
+signoff-compact:
+	mkdir -p $(SIDE)
+	status=0; \
+	$(MAKE) four-state > $(SIDE)/four_state.out 2>&1 & four_state=$$!; \
+	$(MAKE) tile-views || status=1; \
+	$(MAKE) own-checks-tile > $(SIDE)/own_checks_tile.out 2>&1 & tile_checks=$$!; \
+	$(MAKE) top-floorplan tile-feed || status=1; \
+	signoff run signoff/vfma_tile_compact.toml -j 3 --record > $(SIDE)/signoff_tile.out 2>&1 & tile_signoff=$$!; \
+	$(MAKE) top-eco top-feed || status=1; \
+	wait $$tile_signoff || status=1; cat $(SIDE)/signoff_tile.out; \
+	signoff run signoff/vfma_top_compact.toml -j $(CORES) --record || status=1; \
+	$(MAKE) -k own-checks-top || status=1; \
+	wait $$tile_checks || status=1; cat $(SIDE)/own_checks_tile.out; \
+	wait $$four_state || status=1; cat $(SIDE)/four_state.out; \
+	exit $$status
+
+views-compact: signoff-compact
+	TOP_RESULTS=$(TOP_ECO) TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_WORK)/views \
+	  TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) VIEWS=build/views_compact \
+	  $(if $(TOP_RUN),TOP_RUN='$(TOP_RUN)') $(if $(TILE_RUN),TILE_RUN='$(TILE_RUN)') bash flow/views.sh
+else
+signoff-compact views-compact:
+	$(MAKE) OUTLINE=compact $@
+endif
 
 # Hand-off views of both levels, from the signed-off databases (the top's after
 # ECO 1), into build/views with a manifest. TOP_RUN and TILE_RUN name the runs in

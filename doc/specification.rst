@@ -367,9 +367,11 @@ and flag collection is placed by the flow beside the lanes.
 
 The tile routes on M1 to M6 with its operand and control pins on its north
 edge, its result, flag and scan pins on its south edge, and its clock pin on
-its west edge at mid-height. The top routes on M1 to M7 and crosses the tiles
-on M7, which is how the south row's operands and the north row's results
-travel. M8 and M9 carry power.
+its west edge at mid-height. The top routes on M1 to M7 and may cross the
+tiles on M7. In the routed top of release 1.1 the south row's operands and the
+north row's results run down the column channels on M3, M5 and M7 instead,
+and at most 13 nets have any M7 wire over a tile (run record release-1.1
+floorplan counts). M8 and M9 carry power.
 
 Sizes are derived from the first synthesis of the tile. The plan's estimate
 was a tile of about 3,800 um² of cells (about 0.12 um² a cell and 0.36 um² a
@@ -379,7 +381,7 @@ an 8 um south band and a 25 um west region, sixteen tiles give a die of about
 585 by 230 um (2.5:1). The floorplan scripts compute the outline from the tile's LEF and LANES, so
 the numbers as built follow the first synthesized and placed tile.
 
-As built, the tile's core is 66.312 by 99.900 um (die 68.472 by 102.060 um)
+As built, the tile's core is 66.096 by 99.360 um (die 68.256 by 101.520 um)
 at 58%, and LANES is 14 (see Lane count), so the tiles stand in seven columns.
 Seven columns at 4 um channels would make the outline 2.27:1, so the channels
 between columns are 11.232 um, within the 12 um limit, and the die is 577.962
@@ -387,6 +389,85 @@ by 235.980 um (2.45:1). The wider channels also hold the repeaters of the
 operand and result buses that cross each tile's neighbour. Tile origins sit on
 a 1.728 um grid in x and a 2.16 um grid in y, so that every column sees the
 same routing tracks and the same M7 strap positions.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact outline (release 2.0) holds the same design in a smaller die:
+the tile at most 6,200 um² and the top at most 122,000 um², about 2.5:1. Its
+flow settings are in flow/tile_compact and flow/top_compact, and everything
+not named here is as released. Its defining change is the tile's utilization,
+65% at the floorplan where the released tile starts at 58%, because the same
+cells must fit in a tenth less area. The tile's placement density is 0.72,
+seven points over the utilization as in the released tile (0.65 at 58%).
+
+The top's height is set by its floorplan script: a 10.80 um south band, two
+tile rows, a 10.80 um middle channel and a 10.26 um north band with the core
+margins, where tile origins snap to 2.16 um in y. A tile 95.04 um tall gives
+a die 223.02 um tall, which at 2.5:1 would be 124,345 um², over the goal.
+The tile is therefore 92.88 um tall (43 steps of the grid, a core of 90.72 um)
+and the die 218.70 um. The synthesized tile holds 3,783.0 um² of cells with
+scan flops, so 65% needs a core 64.15 um wide, which snaps to 298 sites:
+the tile's core is 64.368 by 90.720 um (64.8% at the floorplan) and its die
+66.528 by 92.880 um (6,179.1 um²).
+
+The channels between columns carry what crosses a neighbour's row and the
+repeaters on it. In release 1.1 at most 201 nets cross a channel vertically
+(117 on M3, 47 on M5 and 37 to 45 on M7) against 721 vertical tracks in its
+11.232 um, and the cells in a channel take at most 95 um², under 5% of its
+rows (floorplan counts of release 1.1). The column pitch snaps to 1.728 um,
+so the channel is 6.048, 7.776 or 9.504 um over this tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Die
+     - Area
+     - Aspect
+     - M3 tracks used
+   * - 6.048 um
+     - 534.762 × 218.700 um
+     - 116,952 um²
+     - 2.45:1
+     - 70%
+   * - 7.776 um
+     - 545.130 × 218.700 um
+     - 119,220 um²
+     - 2.49:1
+     - 54%
+   * - 9.504 um
+     - 555.498 × 218.700 um
+     - 121,487 um²
+     - 2.54:1
+     - 44%
+
+We take 7.776 um, which is nearest to 2.5:1, leaves the top 2.3% under its
+goal and fills about 40% of a channel's vertical tracks. The middle channel,
+the west region and the margins are as released.
+
+The north band keeps its 38 rows (10.26 um). In release 1.1 it is 42% full:
+1,025 um² of port registers, 571 um² of hold cells and 613 um² of buffers.
+The compact band is 6% shorter, so it comes to about 45%. A column's 384
+operand pins are 0.171 um apart on average over the compact tile, so eight
+rows of stage 0 registers would put one every 1.37 um against an SDFHx1 that
+is 1.350 um wide. Even at 1.40 um, in release 1.1, legalization moved 1,235 of
+the 2,688 registers, up to 3.04 um off their pins. The compact top places them
+in nine rows (one every 1.54 um). The south band keeps its 36 rows, 19% full.
+
+Clocks and power keep their structure. The farthest tap comes 32.8 um nearer
+the west clock pin, and the tile's tree is the released one's over a shorter
+tile, so the insertion budget of 300, 40 and 220 ps holds with more margin.
+The ``op_valid`` trunk to the outer columns' stage 0 operand gates shortens by
+about 16 um, which gains only a few picoseconds against the 8.7 ps that lane
+0's gate enable missed in release 1.0. The top's tree repair therefore puts
+one BUFx4f (about 18 ps at SS and 10 ps at FF) ahead of the clock pin of each
+outer column's stage 0 operand gate, as ECO 1 did for lane 0, before hold is
+repaired, and reports each outer gate enable's slack at the tree stage. Each
+tile still gets eight pairs of M7 straps, 8.64 um apart, which set its feed
+points. The bump array follows the top's grid as released, and the IR limit is
+shared as 1% in the tile and 2% in the top. M7 over a tile has about 1,040
+tracks, of which release 1.1 used at most 13.
 
 Lane count
 ~~~~~~~~~~

@@ -26,9 +26,16 @@ foreach inst [$block getInsts] {
 set utilization $::env(TILE_UTILIZATION)
 set aspect $::env(TILE_ASPECT)
 set core_target [expr {$cell_area / $utilization}]
-set core_width [expr {0.216 * ceil(sqrt($core_target / $aspect) / 0.216)}]
-set core_height [expr {0.54 * ceil($core_width * $aspect / 0.54)}]
 set margin 1.08
+if {[info exists ::env(TILE_DIE_HEIGHT)]} {
+  # The compact outline fixes the die height on the top's row grid, and the
+  # width follows from the cell area at the utilization.
+  set core_height [expr {$::env(TILE_DIE_HEIGHT) - 2 * $margin}]
+  set core_width [expr {0.216 * ceil($core_target / $core_height / 0.216 - 1e-9)}]
+} else {
+  set core_width [expr {0.216 * ceil(sqrt($core_target / $aspect) / 0.216)}]
+  set core_height [expr {0.54 * ceil($core_width * $aspect / 0.54)}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -89,7 +89,10 @@ proc place_band {patterns direction first_row rows} {
 
 # stage 0 operands in the top rows of the north band, stage 7 results and
 # flags in the bottom rows of the south band
-set operands [place_band {operand_a* operand_b* operand_c*} input -1 8]
+# Over a tile narrower than about 67.5 um, eight rows put a column's registers
+# closer than an SDFHx1 is wide, so the compact outline takes nine.
+set operand_rows [expr {[info exists ::env(TOP_OPERAND_ROWS)] ? $::env(TOP_OPERAND_ROWS) : 8}]
+set operands [place_band {operand_a* operand_b* operand_c*} input -1 $operand_rows]
 set results [place_band {res_data* res_flags*} output 0 5]
 utl::info FLW 751 "Band placement: $operands stage 0 and $results stage 7 registers under their pins"
 
@@ -137,7 +140,7 @@ set decode [registers_matching u_decode.*]
 set pins_middle [expr {[tcl::mathop::+ {*}$operation_pins] / double([llength $operation_pins])}]
 set pins_low [expr {min([tcl::mathfunc::min {*}$operation_pins], $pins_middle - 6.0)}]
 set pins_high [expr {max([tcl::mathfunc::max {*}$operation_pins], $pins_middle + 6.0)}]
-set top_row_y [expr {$core_y0 + ($row_count - 10) * $row_height}]
+set top_row_y [expr {$core_y0 + ($row_count - $operand_rows - 2) * $row_height}]
 place_block $decode $pins_low $pins_high $top_row_y -1
 utl::info FLW 770 [format "Decode: %d registers under the operation pins, %.1f to %.1f um" \
   [llength $decode] $pins_low $pins_high]
@@ -148,7 +151,7 @@ utl::info FLW 770 [format "Decode: %d registers under the operation pins, %.1f t
 # 40 ps after the tile flops at the tree stage. The long wires move to their
 # paths into the lanes, which repair buffers like any other.
 set control [registers_matching u_control_pipeline.*]
-set control_row_y [expr {$core_y0 + ($row_count - 20) * $row_height}]
+set control_row_y [expr {$core_y0 + ($row_count - $operand_rows - 12) * $row_height}]
 place_block $control [expr {$pins_middle - 30.0}] [expr {$pins_middle + 30.0}] $control_row_y -1
 utl::info FLW 777 [format "Control pipeline: %d registers below decode, %.1f to %.1f um" \
   [llength $control] [expr {$pins_middle - 30.0}] [expr {$pins_middle + 30.0}]]

@@ -522,6 +522,49 @@ estimate_parasitics -placement
 # unbuffered until the design is repaired again.
 repair_design_helper
 
+# Outer columns' operand gates
+# op_valid reaches the outer columns' stage 0 operand gates over the longest
+# trunk, and in release 1.0 lane 0's enable missed setup by 8.7 ps flat. A gate
+# whose enable is short here gets one more clock buffer (about 14 ps at SS), as
+# ECO 1 did, but only while its registers keep setup into their tile: lane 1's
+# had 8.0 ps in release 1.1. Hold is repaired below with the rest.
+if {[info exists ::env(TOP_OUTER_GATE_PAD)]} {
+  if {[dict size [top_plan::outer_gates]] != 4} {
+    utl::error FLW 821 "Found [dict size [top_plan::outer_gates]] outer columns' operand gates, not 4"
+  }
+  set enable_limit 40.0
+  set register_margin 10.0
+  dict for {lane gate} [top_plan::outer_gates] {
+    set enable [get_property [get_pins $gate/ENA] slack_max]
+    set registers [top_plan::lane_operand_registers $lane]
+    if {![llength $registers]} {
+      utl::error FLW 823 "No stage 0 operand registers in lane $lane"
+    }
+    set before [slow_arrival $gate/CLK]
+    if {$enable >= $enable_limit} {
+      utl::info FLW 820 [format "Lane %d stage 0 operand gate: enable slack %.1f ps, no pad" $lane $enable]
+      continue
+    }
+    insert_buffer -buffer_cell $::env(TOP_OUTER_GATE_PAD) -load_pins [get_pins $gate/CLK] \
+      -buffer_name core_clk_outer_gate_pad_$lane
+    estimate_parasitics -placement
+    set register_slack [get_property [lindex [find_timing_paths -from $registers -path_delay max] 0] slack]
+    if {$register_slack < $register_margin} {
+      set pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $gate/CLK]] -filter "direction == output"]]
+      if {[llength $pad] != 1 || [get_property $pad ref_name] ne $::env(TOP_OUTER_GATE_PAD)} {
+        utl::error FLW 822 "No outer pad drives $gate/CLK"
+      }
+      remove_buffers $pad
+      estimate_parasitics -placement
+      utl::info FLW 820 [format "Lane %d stage 0 operand gate: enable slack %.1f ps, pad taken out again (registers %.1f ps with it)" \
+        $lane $enable $register_slack]
+      continue
+    }
+    utl::info FLW 820 [format "Lane %d stage 0 operand gate: enable slack %.1f ps before its pad, %.1f ps after, gate clock %.1f to %.1f ps, registers %.1f ps" \
+      $lane $enable [get_property [get_pins $gate/ENA] slack_max] $before [slow_arrival $gate/CLK] $register_slack]
+  }
+}
+
 # Input ports must hold at a minimum delay of 0 into the band registers a few
 # microns below their pins, which takes a delay of 30 to 80 ps on each of about
 # 3,000 endpoints. The kit's hold cells serve that with far fewer instances than
@@ -561,3 +604,10 @@ utl::info FLW 778 "Hold: $mended delay cells at endpoints that repair left"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Outer gate enables at the tree stage, against the SDC's port reference
+dict for {lane gate} [top_plan::outer_gates] {
+  set path [lindex [find_timing_paths -to [get_pins $gate/ENA] -path_delay max] 0]
+  utl::info FLW 824 [format "Lane %d stage 0 operand gate enable: setup slack %.1f ps, gate clock %.1f ps at SS" \
+    $lane [get_property $path slack] [slow_arrival $gate/CLK]]
+}

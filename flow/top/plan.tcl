@@ -24,6 +24,14 @@ namespace eval top_plan {
   variable strap_spacing 0.416
   variable strap_pitch 8.64
   variable strap_edge 2.0
+
+  # The compact outline sets its own channels and bands.
+  foreach name {column_channel middle_channel north_band south_band} {
+    set setting TOP_[string toupper $name]
+    if {[info exists ::env($setting)]} {
+      variable $name $::env($setting)
+    }
+  }
 }
 
 proc top_plan::snap_up {value grid} {
@@ -168,4 +176,29 @@ proc top_plan::strap_centres {plan net} {
     lappend centres [expr {$offset + $pair * [dict get $plan strap_pitch]}]
   }
   return $centres
+}
+
+# Stage 0 operand gates of the outer columns, by lane
+proc top_plan::outer_gates {} {
+  set last [expr {$::env(LANES) - 1}]
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^lane\\?\[(\d+)\\?\]\.u_operand_gate\.u_icg$} [$inst getName] -> lane] &&
+        $lane in [list 0 1 [expr {$last - 1}] $last]} {
+      dict set gates $lane [$inst getName]
+    }
+  }
+  return [lsort -integer -stride 2 -index 0 $gates]
+}
+
+# A lane's stage 0 operand registers as timing objects, one name at a time,
+# because a list of escaped names is quoted again
+proc top_plan::lane_operand_registers {lane} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^lane\\\\?\\\[$lane\\\\?\\\]\\.s0_operand_" [$inst getName]]} {
+      lappend registers [get_cells [$inst getName]]
+    }
+  }
+  return $registers
 }
