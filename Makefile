@@ -45,11 +45,16 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
         top-synth top-gp top-place top-cts top-route top-final top-eco eco1 \
         early early-tile early-top tile-early-views tile-feed floorplan-check own-checks own-checks-tile own-checks-top four-state \
-        top-floorplan signoff views clean eco1-paths signoff-compact views-compact outer-enables
+        top-floorplan signoff views clean eco1-paths signoff-compact views-compact outer-enables compact-checks
 
 # CI: the README's test command. Run it with make -j4: the sign-off function
 # checks of both levels, the tile flow and the top's synthesis go side by side.
-test: model-test selftest function early floorplan-check
+test: model-test selftest function early floorplan-check compact-checks
+
+# The compact outline's tile in CI: its floorplan check and its early sign-off
+# on its placed tile. Its top needs the routed compact tile, so CI leaves it out.
+compact-checks:
+	$(MAKE) OUTLINE=compact floorplan-check early-tile
 
 # Reference model and vectors
 vectors:

@@ -2,6 +2,11 @@
 # The released configurations stay as they were signed off, so the top's design
 # settings are repeated here with the compact tile's views.
 include = ["signoff/vfma_top_compact.limits.toml", "signoff/vfma_top_compact_feed.toml"]
+design = "designs/vfma_top.json"
+patience = 4
+
+# The two clocks are edge-aligned at 2:1 from one source and timed together.
+related_clocks = [["core_clk", "axi_clk"]]
 
 # The flow's results; -D top_results=... judges a kept run's databases.
 [vars]
@@ -11,12 +16,6 @@ top_results = "build/flow/top_compact/results/asap7/vfma_top"
 synth = "$top_results/base/1_2_yosys.v"
 odb = "$top_results/eco/6_final.odb"
 gds = "$top_results/eco/6_final.gds"
-
-design = "designs/vfma_top.json"
-patience = 4
-
-# The two clocks are edge-aligned at 2:1 from one source and timed together.
-related_clocks = [["core_clk", "axi_clk"]]
 
 [[macro]]
 name = "vfma_tile"
