@@ -407,8 +407,8 @@ margins, where tile origins snap to 2.16 um in y. A tile 95.04 um tall gives
 a die 223.02 um tall, which at 2.5:1 would be 124,345 um², over the goal.
 The tile is therefore 92.88 um tall (43 steps of the grid, a core of 90.72 um)
 and the die 218.70 um. The synthesized tile holds 3,783.0 um² of cells with
-scan flops, so 65% needs a core 64.15 um wide, which snaps to 298 sites:
-the tile's core is 64.368 by 90.720 um (64.8% at the floorplan) and its die
+scan flops, so 65% needs a core 64.15 um wide, which snaps up to 298 steps
+of 0.216 um (four sites each): the tile's core is 64.368 by 90.720 um (64.8% at the floorplan) and its die
 66.528 by 92.880 um (6,179.1 um²).
 
 The channels between columns carry what crosses a neighbour's row and the
@@ -453,17 +453,25 @@ operand pins are 0.171 um apart on average over the compact tile, so eight
 rows of stage 0 registers would put one every 1.37 um against an SDFHx1 that
 is 1.350 um wide. Even at 1.40 um, in release 1.1, legalization moved 1,235 of
 the 2,688 registers, up to 3.04 um off their pins. The compact top places them
-in nine rows (one every 1.54 um). The south band keeps its 36 rows, 19% full.
+in nine rows (one every 1.54 um on average, and never closer than where
+the pins themselves bunch), with decode's registers one row lower. The south
+band keeps its 36 rows, 20% full.
 
-Clocks and power keep their structure. The farthest tap comes 32.8 um nearer
-the west clock pin, and the tile's tree is the released one's over a shorter
-tile, so the insertion budget of 300, 40 and 220 ps holds with more margin.
+Clocks and power keep their structure. The farthest tap comes about 32 um
+nearer the west clock pin, and the tile's tree is the released one's over a
+shorter tile, so the insertion budget of 300, 40 and 220 ps holds with more
+margin. The compact tile's view gives clock paths about 10 ps shorter than the
+released tile's, and the top balances its registers to that.
 The ``op_valid`` trunk to the outer columns' stage 0 operand gates shortens by
 about 16 um, which gains only a few picoseconds against the 8.7 ps that lane
 0's gate enable missed in release 1.0. The top's tree repair therefore puts
-one BUFx4f (about 18 ps at SS and 10 ps at FF) ahead of the clock pin of each
-outer column's stage 0 operand gate, as ECO 1 did for lane 0, before hold is
-repaired, and reports each outer gate enable's slack at the tree stage. Each
+one BUFx4f (about 15 ps at SS and 10 ps at FF) ahead of the clock pin of an
+outer column's stage 0 operand gate (lanes 0, 1, 12 and 13), as ECO 1 did for
+lane 0, where the enable has under 40 ps before timing repair. The pad comes
+out again where that gate's registers would keep under 10 ps of setup into
+their tile, since lane 1's had only 8.0 ps in release 1.1. Hold is repaired
+after the pads, and each outer gate enable's slack is reported at the tree
+stage. Each
 tile still gets eight pairs of M7 straps, 8.64 um apart, which set its feed
 points. The bump array follows the top's grid as released, and the IR limit is
 shared as 1% in the tile and 2% in the top. M7 over a tile has about 1,040

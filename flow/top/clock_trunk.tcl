@@ -77,6 +77,17 @@ proc branch {net xs level middle_y} {
 set tap_nets {}
 branch $root $taps 1 $middle_y
 
+# A tap net ends on two tiles' 0.084 um M4 clock pins. In the compact top
+# (run compact-top-1) global routing found no free track for the trunk's double
+# spacing beside lane 8's and lane 9's pins, dropped the rule there and then
+# stopped (GRT-0183), so the compact outline routes its tap nets at the
+# default rule and keeps the trunk's rule up to the taps.
+if {[info exists ::env(TOP_TAP_RULE)] && $::env(TOP_TAP_RULE) eq "default"} {
+  foreach tap $tap_nets {
+    [lindex $tap 1] setNonDefaultRule NULL
+  }
+}
+
 # Every sink moves to the tap of the nearest column. The tile clock pins stay on
 # the tap net itself. The registers and clock gates go behind one buffer for the
 # north half and one for the south half of each column, placed in the column's

@@ -22,3 +22,5 @@ export TOP_OUTER_GATE_PAD = BUFx4f_ASAP7_75t_SL
 # The compact tile's flops sit about 10 ps earlier than the released tile's
 # (clock tree paths of 166 to 223 ps at SS in its view against 176 to 233).
 export TILE_CLOCK_INSERTION_PS = 202
+# Tap nets at the default rule (flow/top/clock_trunk.tcl)
+export TOP_TAP_RULE = default
