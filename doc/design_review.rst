@@ -139,3 +139,71 @@ top-5 and top-7.
      - serious
      - One ECO round, with the registers behind its new leaves timed for hold with a 25 ps guard band over the SDC's 8 ps.
      - run top-8: the one round put 53 hold buffers where run top-7's first round put 20, and sign-off's hold passes at FF in both modes (+3.7 ps); flat hold passes; run release-1 repeated this from a clean checkout with the same figures
+
+Compact outline
+---------------
+
+The compact outline (release 2.0) holds the same design in a smaller die. Its
+plan was reviewed the same way against the requirements, the floorplan script
+and the records of release 1.1 (rows D1 to D4). The specification's own
+derivation (Compact outline, under Floorplan) departs from the plan's sizing
+table, so it was reviewed again against the requirements, the limits and the
+flow's floorplan scripts by a reviewer with no part in it (rows V1 to V5).
+That review came after two top placements on the compact tile's early
+abstract (run record compact-trials) and before the first top run on the
+routed compact tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan's 65 × 95 um tile becomes 65.016 × 95.04 um on the floorplan script's grids and gives a 223.02 um tall die: 123,550 um² with 10 um channels, over the 122,000 um² goal, and no channel reaches 2.5:1 within it.
+     - serious
+     - A tile 92.88 um tall (43 steps of the 2.16 um row grid), derived in the specification from the script's constants.
+     - the floorplan of the compact top (runs compact-top-1 and compact-top-2): die 545.130 × 218.700 um, 119,220 um², 2.49:1; sign-off's goals check of ``vfma_top_compact``
+   * - D2
+     - About 3,790 um² of cells in at most 5,860 um² of core start at 64.5% or more, while the floorplan check in CI requires 58% ± 2 and the released placement density of 0.65 leaves the placer no room.
+     - serious
+     - The compact outline's own utilization of 65% and a placement density of 0.72; the floorplan check takes its target from the configuration it checks.
+     - the floorplan check in CI on both tiles (compact: 64.8% against 65%; a configuration at 80% must fail, and does); run compact-tile-1: no global-route overflow, M2 48.1% and M3 58.0% (43.9% and 55.9% in the released tile)
+   * - D3
+     - The compact top is built by the flow, not from release 1.0 plus ECO 1, so lane 0's stage 0 gate enable starts again from −8.7 ps less the few picoseconds that a shorter ``op_valid`` trunk gives back.
+     - moderate
+     - The tree repair pads the clock of each outer column's stage 0 operand gate with one BUFx4f before hold repair, where its enable is short.
+     - the tree stage's FLW-0820 and FLW-0824 lines (run compact-top-2: all four gates padded, 13.6 to 14.2 ps of enable slack each, +4.6 to +15.6 ps after repair); ``make OUTLINE=compact outer-enables`` and flat timing on the routed compact top
+   * - D4
+     - A column's 384 operand pins over a 65 um tile put eight rows of SDFHx1 registers 1.30 um apart, under their 1.35 um width, so legalization pushes them off their pins.
+     - minor
+     - Nine rows of operand registers in the north band.
+     - runs compact-trials and compact-top-1, ``scripts/floorplan_counts.tcl``: the largest move in detailed placement 2.27 um, mean 0.15 um (3.04 and 0.25 um in release 1.1 at eight rows)
+   * - V1
+     - The requirements start the tile at 58%. At 58% the compact tile would be 6,881 um² and the top 132,211 um², over both goals, at any tile height on the 2.16 um grid; 6,200 um² at 58% would hold at most 3,399 um² of cells, 10% under the synthesized tile.
+     - serious
+     - None within the compact goals: 65% is the compact outline's own floorplan setting, stated in the specification, while the released tile keeps 58%. The floorplan check holds each tile to its own configuration's target.
+     - the floorplan check in CI on both tiles
+   * - V2
+     - The plan pads "each outer column's" gate without naming them. Lane 1's registers had only 8.0 ps of setup into their tile in release 1.1, so a 14 ps pad there would leave about −6 ps; lanes 12 and 13 had no failing enable.
+     - moderate
+     - The gates are named (lanes 0, 1, 12 and 13). A gate is padded only where its enable has under 40 ps before repair, and the pad comes out again where its registers would keep under 10 ps into their tile.
+     - the FLW-0820 lines of each tree stage (run compact-top-2: lane 1's registers keep 26.6 ps with the pad, lane 13's 39.3 ps); flat setup on the routed compact top
+   * - V3
+     - The compact top kept the released tile's clock insertion (212 ps) as its balance target, while the compact tile's tree is shorter; lane 1's 8.0 ps path would fail once the tile flops come more than 8 ps earlier.
+     - moderate
+     - The target is taken from the compact tile's view: 202 ps, about 10 ps under the released tile's.
+     - run compact-tile-1's views (clock tree paths 166 to 223 ps at SS against 176 to 233); flat insertion, skew and setup on the routed compact top
+   * - V4
+     - Nine rows clear the SDFHx1 width only on average: where pins bunch at 0.144 um the registers are 1.30 um apart, and decode's registers start in the very next row.
+     - minor
+     - Decode's and the control pipeline's registers move one row lower with each extra operand row.
+     - the placement counts of row D4 (largest move 2.27 um)
+   * - V5
+     - Three figures were wrong: 298 sites (298 steps of 0.216 um, 1,192 sites), the farthest tap 32.8 um nearer (about 32 um), the south band 19% full (20%).
+     - minor
+     - Corrected in the specification.
+     - none needed

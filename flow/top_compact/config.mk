@@ -24,3 +24,12 @@ export TOP_OUTER_GATE_PAD = BUFx4f_ASAP7_75t_SL
 export TILE_CLOCK_INSERTION_PS = 202
 # Tap nets at the default rule (flow/top/clock_trunk.tcl)
 export TOP_TAP_RULE = default
+
+# Global routing
+# In run compact-top-2 the resizer's repair at global routing stopped three
+# times in the router's incremental maze routing (GRT-0183, heap underflow) on
+# a net that its wire buffering had strung across a tile, from channel 2 to
+# channel 3 at the height of the north row. The compact top goes to detailed
+# routing without that repair, and the post-route repair stage repairs slew,
+# setup and hold on the final extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
