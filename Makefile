@@ -147,7 +147,7 @@ define eco_round
 endef
 
 top-eco: top-final
-	$(call eco_round,$(TOP_RESULTS),eco,$(CURDIR)/flow/top/eco.tcl)
+	$(call eco_round,$(TOP_RESULTS),eco,$(CURDIR)/flow/top$(VARIANT)/eco.tcl)
 
 # ECO 1 on release 1.0's routed top, which it builds first if it is missing.
 # Its routing depends on the thread count like the flow's, so that is pinned.

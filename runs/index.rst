@@ -251,6 +251,50 @@ below the table give the cause and fix of each run.
      - 0 (sign-off, 279 windows)
      - 4,104.3
      - 30,871
+   * - compact-tile-1
+     - ``vfma_tile`` (compact)
+     - 0e046f1
+     - the tile of the compact outline at 65% (66.528 × 92.880 um), routed with no violation, setup ECO, views; sign-off passes every check but the first ``--record``
+     - +10.9 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,878
+     - 30,506
+   * - compact-trials
+     - ``vfma_top`` (compact)
+     - 0e046f1
+     - two placements and one tree stage on the compact tile's early abstract: channels of 9.504 and 7.776 um, nine operand rows; the tree stage found no lane registers (FLW-0823) until they were looked up by name
+     - not used (no tile clock in the views)
+     - not used
+     - not used
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - compact-top-1
+     - ``vfma_top`` (compact)
+     - 0e046f1
+     - placement and tree on the routed compact tile's views; global routing stopped (overflow beside lane 8's and 9's clock pins on core_clk_tap_4_clock, then GRT-0183)
+     - +3.7 (tree stage)
+     - not recorded
+     - +10.0 (tree stage)
+     - stopped
+     - not run
+     - not recorded
+     - not recorded
+   * - compact-top-2
+     - ``vfma_top`` (compact)
+     - 0e046f1
+     - tap nets at the default rule: global routing with no overflow, then the repair at global routing stopped in the router (GRT-0183, three times); without that repair it routes globally
+     - +3.7 (tree stage)
+     - not recorded
+     - +10.0 (tree stage)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
 
 Rows of sign-off runs give sign-off's extracted figures; the other rows give
 the flow's own timing at the stage reached.
@@ -282,3 +326,9 @@ Records
    tile-3-stage-slack
    tile-cloning
    top-3-views
+   f1-router-markers
+   release-1.1-counts
+   release-1.1-unchanged
+   compact-tile-1
+   compact-tile-1-stage-slack
+   compact-trials

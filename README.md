@@ -20,7 +20,11 @@ among them. ECO 1 (runs/eco-1.rst) adds one clock buffer after the clock pad of
 lane 0's stage 0 operand gate, on filler sites with nothing moved, and closes
 the one own check that release 1.0 missed (flat setup, −8.7 ps at that gate's
 enable, now +5.4 ps there and +0.3 ps at worst, at lane 1's). Both levels are
-routed to GDS with no router or drc violation. The RTL is frozen at commit
+routed to GDS, and sign-off's drc passes on both. The flow's route stage and
+its ECO round end with no router marker; ECO 1's router ends with 45 markers on
+M1 and M2 beside clock cells, where the clock tree's own rule asks for double
+spacing, and the kit's deck finds nothing at any of the 45 places
+(runs/f1-router-markers.rst). The RTL is frozen at commit
 0e046f1, and release 1.0's constraints and flow are unchanged, so the build
 still makes release 1.0's database exactly.
 
@@ -86,7 +90,7 @@ where run release-1 gave 85%, with mutants 102 and 110 surviving in both.
 | RTL, both levels | complete, bit-exact on every vector file; frozen at 0e046f1 |
 | Testbenches | top 12 runs and tile 8 runs pass under sign-off's bench check, on RTL and on the routed netlists; the tile's core_reset test pulses the reset in mid-traffic |
 | Tile | routed, filled GDS, LEF and SS/TT/FF Liberty, with a setup ECO stage; full sign-off passes (SIGNOFF PASS, runs tile-3, release-1 and release-1.1) |
-| Top | routed and filled GDS with no router or drc violation, through the flow's one-round ECO stage (release 1.0; SIGNOFF PASS, runs top-8, release-1 and release-1.1) and ECO 1 on it (`make eco1`; SIGNOFF PASS on `vfma_top_eco1` with its `[frozen]` table and goals, run release-1.1) |
+| Top | routed and filled GDS with no kit rule broken (ECO 1's router leaves 45 markers of the clock tree's own spacing rule, runs/f1-router-markers.rst), through the flow's one-round ECO stage (release 1.0; SIGNOFF PASS, runs top-8, release-1 and release-1.1) and ECO 1 on it (`make eco1`; SIGNOFF PASS on `vfma_top_eco1` with its `[frozen]` table and goals, run release-1.1) |
 | Hand-off | tile slack by pipeline cycle and register copy record (tile-3); views (`make views`) from ECO 1's database, run release-1.1 (runs/release-1.1-views.rst); integration notes on their figures |
 | Own checks | fanout, Vt share, chains, scan shift (both levels), four-state, flat timing and flat insertion all ran in run release-1.1 on the ECO's database, and all pass |
 
@@ -142,7 +146,7 @@ from the model. The four-state simulation (`scripts/four_state.sh`) runs in
 | tb/ | testbenches and the clock gate model for own simulations |
 | tests/cases/ | generated vectors and the own checks' bad inputs |
 | constraints/ | SDC by level, modes `func` and `shift` |
-| flow/ | ORFS configuration and hooks per level |
+| flow/ | ORFS configuration and hooks per level; flow/tile_compact and flow/top_compact hold the compact outline's settings |
 | eco/ | ECO 1 on release 1.0's routed top (`make eco1`), its path report and the buffer delay table |
 | designs/, signoff/ | design files, sign-off configurations, open items |
 | scripts/ | own checks |
