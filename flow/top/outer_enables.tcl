@@ -25,15 +25,28 @@ dict for {lane name} $gates {
   if {![llength $registers]} {
     utl::error FLW 813 "outer_enables: no stage 0 operand registers in lane $lane"
   }
-  set hold [lindex [find_timing_paths -path_delay min -to [get_pins -of_objects $registers -filter "direction == input"]] 0]
+  set data_pins {}
+  foreach pin [get_pins -of_objects $registers -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {D SI}} {
+      lappend data_pins $pin
+    }
+  }
+  # A path object lasts only until the next timing query, so its figures are
+  # read at once.
+  set hold [lindex [find_timing_paths -path_delay min -to $data_pins] 0]
+  if {$hold eq ""} {
+    utl::error FLW 814 "outer_enables: no hold path into lane $lane's stage 0 registers"
+  }
+  set hold_slack [get_property $hold slack]
+  set hold_end [get_property $hold endpoint]
   utl::info FLW 811 [format "%s at %s: lane %d gate clock %.1f ps, enable setup slack %.1f ps, registers' worst hold slack %.1f ps" \
     $::env(FLOW_VARIANT) $corner $lane [get_property [get_pins $name/CLK] arrival_max_rise] \
-    [get_property [get_pins $name/ENA] slack_max] [get_property $hold slack]]
+    [get_property [get_pins $name/ENA] slack_max] $hold_slack]
   if {$corner eq "slow"} {
     report_checks -path_delay max -through [get_pins $name/ENA] -format full_clock_expanded \
       -fields {slew cap input_pins fanout} -digits 1
   } else {
-    report_checks -path_delay min -to [get_property $hold endpoint] -format full_clock_expanded \
+    report_checks -path_delay min -to $hold_end -format full_clock_expanded \
       -fields {slew cap input_pins fanout} -digits 1
   }
 }

@@ -106,7 +106,8 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 `make -j4 test` is the test command. It runs the model's self-test, the own
 checks on their bad inputs, sign-off's lock, design, bench, coverage and
 mutant checks on both levels, the tile flow through global placement, `signoff run --early`
-on both levels and the floorplan and scan check. CI runs it from `.ci/run`;
+on both levels, the floorplan and scan check, and the compact tile's
+floorplan check and early sign-off. CI runs it from `.ci/run`;
 on a fresh clone of commit a18bafc, in an environment holding only PATH, an
 empty HOME and CI=true, it passed (exit 0) in 21 minutes, most of it the top's
 mutants, with coverage beside them; the commits after it change only records
@@ -135,6 +136,22 @@ top at twelve (`TOP_FLOW_CORES`), since placement and routing repeat exactly
 only at the same thread count. `make vectors` regenerates the test vectors
 from the model. The four-state simulation (`scripts/four_state.sh`) runs in
 `make signoff` and `make selftest-full`, not in CI.
+
+The compact outline (release 2.0) has its own settings (flow/tile_compact,
+flow/top_compact), sign-off configurations (`vfma_tile_compact`,
+`vfma_top_compact`) and build folders (build/flow/tile_compact,
+build/flow/top_compact, build/checks_compact). Every flow and check target
+takes it with `OUTLINE=compact`, for example `make OUTLINE=compact tile-gp`.
+`make signoff-compact` builds and signs off both compact levels from a clean
+checkout, with the own checks on their databases, in the order of `make
+signoff`; `make views-compact` writes their hand-off views into
+build/views_compact, and `make OUTLINE=compact outer-enables` reports the outer
+columns' stage 0 gate enables and their registers' hold before and after the
+top's post-route repair. `make signoff` with no variable still builds release
+1.1 (runs/release-1.1-unchanged.rst). CI runs the compact tile's floorplan
+check and its early sign-off on its placed tile. It leaves out the compact
+top's early check, which needs the routed compact tile, and everything past
+the compact tile's global placement.
 
 ## Layout of the repository
 
