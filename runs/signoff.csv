@@ -39,3 +39,15 @@ vfma_top_eco1,setup_slack_ns,0.004633
 vfma_top_eco1,synth_cells,10403
 vfma_top_eco1,timed_endpoints,29664
 vfma_top_eco1,wire_length_um,620576
+vfma_tile_compact,cell_area_um2,3878.22
+vfma_tile_compact,core_area_um2,5839.46
+vfma_tile_compact,die_area_um2,6179.12
+vfma_tile_compact,excepted_endpoints,0
+vfma_tile_compact,exceptions,1
+vfma_tile_compact,hold_slack_ns,0.006151
+vfma_tile_compact,period_ns,0.943
+vfma_tile_compact,power_mw,14.3643
+vfma_tile_compact,setup_slack_ns,0.01091
+vfma_tile_compact,synth_cells,29730
+vfma_tile_compact,timed_endpoints,13575
+vfma_tile_compact,wire_length_um,141632

@@ -1,0 +1,99 @@
+compact-top-1 and compact-top-2: the compact top, global routing and the repair stage
+=====================================================================================
+
+These runs built the compact top on the routed compact tile's views (run
+compact-tile-1) at twelve threads: the floorplan, the placement and the tree
+stage once (flow settings of commit 83d930b), then global routing, detailed
+routing and the post-route repair stage again after each fix below. The
+outline came out as the specification derives it::
+
+    top_plan: 14 tiles of 66.528 x 92.88 um in 7 columns
+    top_plan: column pitch 74.304 um, column channel 7.776 um, middle channel 10.800 um
+    top_plan: die 545.130 x 218.700 um, core margin 1.080 um
+
+The tree stage padded all four outer gates, and each enable gained about 14 ps::
+
+    [INFO FLW-0820] Lane 0 stage 0 operand gate: enable slack -52.8 ps before its pad, -38.8 ps after, gate clock 448.0 to 463.4 ps, registers 201.5 ps
+    [INFO FLW-0820] Lane 1 stage 0 operand gate: enable slack -42.3 ps before its pad, -28.7 ps after, gate clock 448.1 to 463.4 ps, registers 26.6 ps
+    [INFO FLW-0820] Lane 12 stage 0 operand gate: enable slack -31.5 ps before its pad, -17.3 ps after, gate clock 443.3 to 458.7 ps, registers 168.1 ps
+    [INFO FLW-0820] Lane 13 stage 0 operand gate: enable slack -42.8 ps before its pad, -29.1 ps after, gate clock 443.1 to 458.4 ps, registers 39.3 ps
+    [INFO FLW-0824] Lane 0 stage 0 operand gate enable: setup slack 4.6 ps, gate clock 463.6 ps at SS
+    [INFO FLW-0824] Lane 1 stage 0 operand gate enable: setup slack 7.8 ps, gate clock 464.1 ps at SS
+    [INFO FLW-0824] Lane 12 stage 0 operand gate enable: setup slack 15.6 ps, gate clock 457.9 ps at SS
+    [INFO FLW-0824] Lane 13 stage 0 operand gate enable: setup slack 5.0 ps, gate clock 458.1 ps at SS
+
+The tile pins arrived at 323 to 331 ps and the top's registers at 514 to 535
+ps (placement estimates), balanced to the compact tile's flops at about 529 ps.
+After its repair the tree stage had +3.7 ps of setup and +10.0 ps of hold.
+
+Global routing
+--------------
+
+Run compact-top-1's global routing never removed its overflow. All of it lay
+on one net, column 4's tap net, in the routing cells beside lanes 8's and 9's
+clock pins, which had no capacity for the trunk's double spacing::
+
+    violation type: Horizontal congestion
+        srcs: net:core_clk_tap_4_clock
+        comment: capacity:0 usage:200 overflow:200
+        bbox = (324.9000, 160.1700) - (325.4700, 160.7400) on Layer -
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tap_4_clock
+    [ERROR GRT-0183] Net _06105_: heap underflow during 3D maze routing.
+
+The tile's clock pin is an M4 shape of 0.084 by 0.024 um on its west edge, and
+column 4's tile edge lies 6 nm before a routing cell's edge, so the cell that
+holds the pin lies inside the tile. Release 1.1's column 1 showed the same
+overflow with a capacity of 1 and recovered. Two trials on the same tree
+database decided the fix: a router grid shifted by 26 nm failed in the same
+way, and the tap nets at the default rule routed with no overflow after 6
+extra iterations. The compact top now routes its tap nets at the default rule
+(``TOP_TAP_RULE``), and the trunk and H-tree keep theirs. M2 to M7 were then
+26.5, 32.8, 19.2, 18.7, 8.4 and 4.6% used.
+
+In run compact-top-2 the resizer's repair after global routing stopped in the
+router's incremental maze routing, at about 2,000 nets into ``repair_design``::
+
+    [ERROR GRT-0183] Net net16766: heap underflow during 3D maze routing.
+
+It stopped again with every non-default rule taken off and with only the
+tree's own rules taken off (net16763 and net16744). In a session of its own
+the failing net was net16748, from a wire buffer in channel 2 (175.3, 197.4 um)
+to one in channel 3 (244.3, 187.7 um), strung across lane 4's tile at the
+height of the north row, where no horizontal layer is free. This is the
+router's known heap underflow in incremental routing. Without the repair at
+global routing the same database routed globally with no overflow, +0.4 ps of
+setup on the global route's parasitics, 17 slew violators (402 ps at worst,
+limit 320) and −4.7 ps of hold, which the post-route repair stage takes on. The
+compact top now sets ``SKIP_INCREMENTAL_REPAIR``.
+
+Detailed routing and the repair stage
+-------------------------------------
+
+Detailed routing took 29 minutes and five iterations (6,199, 740, 373, 11 and
+0 violations). The final report read −13.1 ps of setup and −29.9 ps of hold.
+The repair stage (``make top-eco``) then read and repaired on the final
+extraction::
+
+    [INFO FLW-0780] ECO before: setup -28.5 ps, hold -29.9 ps, 29 slew violators
+    [INFO FLW-0780] ECO func after repair: setup 3.3 ps, hold 0.3 ps, 1 slew violators
+    [INFO FLW-0780] ECO shift after repair: setup 1684.1 ps, hold 0.3 ps, 1 slew violators
+    [INFO FLW-0781] ECO: 157 nets touched, 81 wires removed
+
+Its detailed route stopped in its second pass with DRT-1231 on lane 3's stage 0
+register SE pin, which the repair had not touched, as ECO 1's did on release
+1.0's top. The compact outline's stage (flow/top_compact/eco.tcl) now gives such
+a net new wires and routes again. The second attempt ran all 64 iterations and
+kept 357 markers: 312 of them on M1 and M2 beside clock cells, where the clock
+tree's own rule asks for 0.036 um of spacing and the technology for 0.018
+(the kind that runs/f1-router-markers.rst reads in ECO 1, which the kit's deck
+passes), and 45 others, 14 of them shorts::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V5
+    CutSpcTbl            0      0      0      3      0      4
+    EOL                  0      1      1      0      0      0
+    Metal Spacing      102    210      5      0      0      0
+    Short                0     12      2      0      1      0
+    [ERROR FLW-0782] ECO: detailed routing left 357 violations
+
+The stage now routes at the default rule, as sign-off's routing check reads the
+nets, and keeps the wires that the rule gave them.
