@@ -471,7 +471,10 @@ lane 0, where the enable has under 40 ps before timing repair. The pad comes
 out again where that gate's registers would keep under 10 ps of setup into
 their tile, since lane 1's had only 8.0 ps in release 1.1. Hold is repaired
 after the pads, and each outer gate enable's slack is reported at the tree
-stage. Each
+stage. The compact top's tap nets, from each tap to its column's two tile
+clock pins and band buffers, take the default routing rule, because the
+trunk's double spacing found no track beside one column's tile clock pins
+(run compact-top-1); the trunk and the H-tree keep the rule. Each
 tile still gets eight pairs of M7 straps, 8.64 um apart, which set its feed
 points. The bump array follows the top's grid as released, and the IR limit is
 shared as 1% in the tile and 2% in the top. M7 over a tile has about 1,040

@@ -96,4 +96,119 @@ passes), and 45 others, 14 of them shorts::
     [ERROR FLW-0782] ECO: detailed routing left 357 violations
 
 The stage now routes at the default rule, as sign-off's routing check reads the
-nets, and keeps the wires that the rule gave them.
+nets, and keeps the wires that the rule gave them. With that (118 nets) the
+same stage routed to no violation in four iterations (1,108, 41, 37, 20, 1, 1
+and 0 markers), and the final report's marker file is empty.
+
+Sign-off of the first round
+---------------------------
+
+``signoff run signoff/vfma_top_compact.toml -j 14 --record`` on the first
+round's database ran 26 checks in 34 minutes before it was stopped for the
+second round. Two failed, and lock, placement, size, structure, design,
+equiv, grid, parasitics, corners, rtl, macros, crossings, routing, lvs, power,
+bench, gatesim, ir, coverage, exceptions, clocks, constrained, sdc and drc
+passed::
+
+    FAIL  electrical   1 of 13 items passed
+        fail slew/func/SS: 24 pins over; worst _12027_/B 0.5677 ns (at most 0.32), _12060_/A2 0.5603 ns (at most 0.32)
+        fail capacitance/func/SS: 5 pins over; worst wire16722/Y 29.38 fF (at most 23.04), load_slew16721/Y 27.43 fF (at most 23.04)
+        fail slew/func/FF: 3 pins over; worst lane[5].u_tile/in_negate_addend 0.09165 ns (at most 0.08), lane[5].u_tile/in_round[1] 0.08711 ns (at most 0.08)
+    FAIL  slack        27 of 30 items passed
+        fail setup/func/SS: -0.039333 ns (at least 0), u_decode.s0_format[0]$_DFF_P_/QN to lane[13].u_tile/in_format[0]; 5 of 11354 endpoints miss, by 0.1055 ns in all
+        fail hold/func/FF: -0.003813 ns (at least 0), u_register_bank.write_data[12]$_DFF_P_/QN to u_register_bank.write_response_pending$_SDFF_PN0_/SI; 1 of 15594 endpoints miss
+
+The repair had sized its new buffers on estimates, and the routed wires came
+out longer: the setup miss runs through ``wire16736``, a BUFx2 that drives
+21 fF with 102 ps of slew on decode's format trunk. Five of the capacitance
+misses are HB1xp67 hold cells that the repair used as wire and load-slew
+buffers (``wire16722``, ``load_slew16721``). The stage's session loads the
+design without the platform's dont-use list, which every ORFS stage sets for
+itself; in release 1.1 the repair at global routing had left this stage
+nothing to buffer, so it never showed.
+
+A second round
+--------------
+
+A second round of the same stage on the first round's database (``make
+OUTLINE=compact top-eco2``) read exactly what sign-off had read (setup −39.3
+ps, hold −3.8 ps, 24 slew violators), repaired to +4.5 and +6.5 ps and routed
+to no violation, but its final report read −72.4 ps: its repair had put two
+more HB1xp67 in series on the format trunk to lane 1 (119 ps in the second).
+The stage's wrapper now sets the dont-use list for its slew and capacitance
+repair and frees the hold cells again for hold repair, as the tree stage does.
+
+Outer gate enables
+------------------
+
+``make OUTLINE=compact outer-enables`` times the outer columns' stage 0 gate
+enables at SS and their registers' hold at FF in sign-off's functional mode on
+the flow's extraction, one corner a session, before the post-route repair
+(variant base) and after its first round (variant eco)::
+
+    [INFO FLW-0811] base at slow: lane 0 gate clock 378.4 ps, enable setup slack 38.7 ps, registers' worst hold slack 36.3 ps
+    [INFO FLW-0811] eco at slow: lane 0 gate clock 384.7 ps, enable setup slack 43.0 ps, registers' worst hold slack 36.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate enable, setup at SS
+     - release-1.1 (one corner, make eco1-paths)
+     - Compact, before the repair stage
+     - Compact, after its first round
+   * - lane 0
+     - +26.0 ps
+     - +38.7 ps
+     - +43.0 ps
+   * - lane 1
+     - +20.9 ps
+     - +39.2 ps
+     - +44.0 ps
+   * - lane 12
+     - not reported
+     - +24.3 ps
+     - +27.3 ps
+   * - lane 13
+     - not reported
+     - +17.0 ps
+     - +19.9 ps
+   * - outer registers' hold at FF
+     - +4.8 ps (lane 0's scan input from lane 1)
+     - +9.7 ps
+     - +9.7 ps
+
+These sessions take the SDC's port reference over the top's registers alone.
+The flat check, whose reference includes the tile flops, read lane 1's enable
+about 20 ps lower in release 1.1 (runs/eco-1.rst), so the compact enables
+should keep about 20 ps flat; the flat check has not run on the compact top.
+
+Hold cells
+----------
+
+``scripts/floorplan_counts.tcl`` (section ``hold``) on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells of the top
+     - release-1.1 (ECO 1's database)
+     - Compact, first repair round
+   * - HB4xp67 and other HB cells
+     - 6,083 (620.8 um²)
+     - 5,932 (605.0 um²)
+   * - Buffers named ``hold*``
+     - 1,091 (79.5 um²)
+     - 0
+   * - All
+     - 7,174 cells, 700.4 um²
+     - 5,932 cells, 605.0 um²
+   * - In the north band
+     - 6,600 cells, 644.2 um², 12.0% of its rows
+     - 5,547 cells, 566.1 um², 11.2% of its rows
+   * - North band fill, all cells
+     - 42.1%
+     - 41.4%
+
+The hold buffers of release 1.1 came from the repair at global routing, which
+the compact top does not run. The compact north band carries 6% less row area
+and about as much logic, so it fills as before.

@@ -287,12 +287,12 @@ below the table give the cause and fix of each run.
    * - compact-top-2
      - ``vfma_top`` (compact)
      - 0e046f1
-     - tap nets at the default rule: global routing with no overflow, then the repair at global routing stopped in the router (GRT-0183, three times); without that repair it routes globally
-     - +3.7 (tree stage)
-     - not recorded
-     - +10.0 (tree stage)
+     - tap nets at the default rule; global routing without its repair (GRT-0183 in the router three times with it); routed (0 violations); post-route repair with a DRT-1231 retry and the default rule, routed to 0 violations; sign-off stopped after 26 checks, electrical and slack failed; a second round (hold cells as buffers) read −72.4 ps
+     - −39.3 (sign-off, first round)
+     - −105.5 (sign-off)
+     - −3.8 at FF (sign-off)
      - 0
-     - not run
+     - 0 (sign-off drc)
      - not recorded
      - not recorded
 
@@ -332,3 +332,4 @@ Records
    compact-tile-1
    compact-tile-1-stage-slack
    compact-trials
+   compact-top-2
