@@ -43,7 +43,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test vectors model-test selftest selftest-full function function-tile function-top \
         tile-synth tile-gp tile-place tile-cts tile-route tile-final tile-views \
-        top-synth top-gp top-place top-cts top-route top-final top-eco top-eco2 eco1 \
+        top-synth top-gp top-place top-cts top-route top-final top-eco eco1 \
         early early-tile early-top tile-early-views tile-feed floorplan-check own-checks own-checks-tile own-checks-top four-state \
         top-floorplan signoff views clean eco1-paths signoff-compact views-compact outer-enables compact-checks
 
@@ -149,14 +149,6 @@ endef
 top-eco: top-final
 	$(call eco_round,$(TOP_RESULTS),eco,$(CURDIR)/flow/top$(VARIANT)/eco.tcl)
 
-# The compact top takes a second round on the first round's own extraction:
-# in run compact-top-2 the first round's new buffers, which it sized without
-# extraction, left 24 slew, 5 capacitance, 5 setup and 1 hold misses at sign-off.
-TOP_ECO2 := $(TOP_WORK)/results/asap7/vfma_top/eco2
-
-top-eco2: $(TOP_ECO)/6_final.odb
-	$(call eco_round,$(TOP_ECO),eco2,$(CURDIR)/flow/top$(VARIANT)/eco.tcl)
-
 # ECO 1 on release 1.0's routed top, which it builds first if it is missing.
 # Its routing depends on the thread count like the flow's, so that is pinned.
 TOP_ECO1 := $(TOP_WORK)/results/asap7/vfma_top/eco1
@@ -185,7 +177,7 @@ eco1-paths:
 # extraction (a report: build/checks*/outer_enables_*.log)
 outer-enables:
 	mkdir -p $(SIDE)
-	for variant in base $(if $(VARIANT),eco2,eco); do for corner in slow fast; do \
+	for variant in base eco; do for corner in slow fast; do \
 	  log=$(SIDE)/outer_enables_$${variant}_$$corner.log; \
 	  $(TOP_ORFS) FLOW_VARIANT=$$variant CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/top/outer_enables.tcl \
 	    RUN_LOG_NAME_STEM=7_outer_enables_$$corner > $$log 2>&1 || exit 1; \
@@ -235,7 +227,7 @@ floorplan-check: tile-gp
 
 # The own checks on the final databases of both levels, the top's after ECO 1
 TILE_FINAL := $(TILE_RESULTS)/6_final
-TOP_FINAL  := $(if $(VARIANT),$(TOP_ECO2),$(TOP_ECO1))/6_final
+TOP_FINAL  := $(if $(VARIANT),$(TOP_ECO),$(TOP_ECO1))/6_final
 # Flat timing reads the netlists and parasitics that sign-off extracted. The kit
 # has one set of RC rules, so the SS extraction serves the FF jobs too.
 TILE_SIGNOFF := build/signoff/vfma_tile$(VARIANT)
@@ -325,7 +317,7 @@ signoff-compact:
 	$(MAKE) own-checks-tile > $(SIDE)/own_checks_tile.out 2>&1 & tile_checks=$$!; \
 	$(MAKE) top-floorplan tile-feed || status=1; \
 	signoff run signoff/vfma_tile_compact.toml -j 3 --record > $(SIDE)/signoff_tile.out 2>&1 & tile_signoff=$$!; \
-	$(MAKE) top-eco2 top-feed || status=1; \
+	$(MAKE) top-eco top-feed || status=1; \
 	wait $$tile_signoff || status=1; cat $(SIDE)/signoff_tile.out; \
 	signoff run signoff/vfma_top_compact.toml -j $(CORES) --record || status=1; \
 	$(MAKE) -k own-checks-top || status=1; \
@@ -334,7 +326,7 @@ signoff-compact:
 	exit $$status
 
 views-compact: signoff-compact
-	TOP_RESULTS=$(TOP_ECO2) TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_WORK)/views \
+	TOP_RESULTS=$(TOP_ECO) TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_WORK)/views \
 	  TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) VIEWS=build/views_compact \
 	  $(if $(TOP_RUN),TOP_RUN='$(TOP_RUN)') $(if $(TILE_RUN),TILE_RUN='$(TILE_RUN)') bash flow/views.sh
 else

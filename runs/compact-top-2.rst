@@ -127,16 +127,36 @@ design without the platform's dont-use list, which every ORFS stage sets for
 itself; in release 1.1 the repair at global routing had left this stage
 nothing to buffer, so it never showed.
 
-A second round
---------------
+Two more rounds
+---------------
 
-A second round of the same stage on the first round's database (``make
-OUTLINE=compact top-eco2``) read exactly what sign-off had read (setup −39.3
+A second round of the same stage on the first round's database (flow variant
+eco2, from a make target that is gone again) read exactly what sign-off had read (setup −39.3
 ps, hold −3.8 ps, 24 slew violators), repaired to +4.5 and +6.5 ps and routed
 to no violation, but its final report read −72.4 ps: its repair had put two
 more HB1xp67 in series on the format trunk to lane 1 (119 ps in the second).
-The stage's wrapper now sets the dont-use list for its slew and capacitance
-repair and frees the hold cells again for hold repair, as the tree stage does.
+A third attempt ran the second round again with the platform's dont-use list
+set for the slew and capacitance repair (the hold cells freed again for hold
+repair, as in the tree stage). It used no hold cell as a buffer, routed to no
+violation and left no capacitance violator, but its final report read −66.4
+ps (tns −218.8 ps) on the same trunk to lane 13: the repair had upsized
+``wire16736`` to BUFx12f and then strung two BUFx2 (``wire16783``,
+``load_slew16782``, 72 ps) after it::
+
+    v wire16736/Y (BUFx12f_ASAP7_75t_SL)
+    v wire16783/Y (BUFx2_ASAP7_75t_SL)       27.4 ps
+    v load_slew16782/Y (BUFx2_ASAP7_75t_SL)  44.7 ps
+    v in_format_0_trunk_0_south_510628/A     846.3 ps
+
+Each round repairs slew by wire buffering on the designed broadcast trunks,
+whose routed wires it did not plan, and its setup repair only sizes and swaps,
+so it cannot take a buffer out again. In release 1.1 the repair at global
+routing had buffered these nets once, on the global route, before detailed
+routing. The committed flow stays at the first round, the best of the three
+(−39.3 ps), and the compact top is not signed off. The next attempt should
+keep the post-route repair off the trunk nets (as the tree stage keeps them
+from repair until global routing) or restore the repair at global routing
+around the router's GRT-0183.
 
 Outer gate enables
 ------------------

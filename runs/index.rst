@@ -287,7 +287,7 @@ below the table give the cause and fix of each run.
    * - compact-top-2
      - ``vfma_top`` (compact)
      - 0e046f1
-     - tap nets at the default rule; global routing without its repair (GRT-0183 in the router three times with it); routed (0 violations); post-route repair with a DRT-1231 retry and the default rule, routed to 0 violations; sign-off stopped after 26 checks, electrical and slack failed; a second round (hold cells as buffers) read −72.4 ps
+     - tap nets at the default rule; global routing without its repair (GRT-0183 in the router three times with it); routed (0 violations); post-route repair with a DRT-1231 retry and the default rule, routed to 0 violations; sign-off stopped after 26 checks, electrical and slack failed; two more rounds read −72.4 and −66.4 ps (trunks rebuffered), so the flow stays at the first
      - −39.3 (sign-off, first round)
      - −105.5 (sign-off)
      - −3.8 at FF (sign-off)

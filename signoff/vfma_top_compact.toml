@@ -14,8 +14,8 @@ top_results = "build/flow/top_compact/results/asap7/vfma_top"
 
 [files]
 synth = "$top_results/base/1_2_yosys.v"
-odb = "$top_results/eco2/6_final.odb"
-gds = "$top_results/eco2/6_final.gds"
+odb = "$top_results/eco/6_final.odb"
+gds = "$top_results/eco/6_final.gds"
 
 [[macro]]
 name = "vfma_tile"

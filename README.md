@@ -114,7 +114,7 @@ where run release-1 gave 85%, with mutants 102 and 110 surviving in both.
 | Own checks | fanout, Vt share, chains, scan shift (both levels), four-state, flat timing and flat insertion all ran in run release-1.1 on the ECO's database, and all pass |
 | Compact outline: specification and review | the compact outline derived in the specification (Floorplan, Compact outline) from release 1.1's counts (runs/release-1.1-counts.rst); review rows D1 to D4 and V1 to V5 with their covering runs |
 | Compact tile | routed with no violation at 65%, GRT usage 48.1% on M2 and 58.0% on M3; SIGNOFF PASS on `vfma_tile_compact` and every own check passing in the `make signoff-compact` of f6e0f7a; slack by pipeline cycle (compact-tile-1) |
-| Compact top | routed and filled GDS with no router marker after its post-route repair (compact-top-2); not signed off: the first round's sign-off failed electrical and slack (signoff/pending), a second round is the flow's last stage; the own checks have not run on it |
+| Compact top | routed and filled GDS with no router marker after its post-route repair (compact-top-2); not signed off: that database's sign-off failed electrical and slack (signoff/pending), and two further repair rounds on it read worse (−72.4 and −66.4 ps), since the repair strings weak buffers onto the designed broadcast trunks; the own checks have not run on it |
 | Release 2.0 | not made: no `make signoff-compact` from a clean checkout has run to its end |
 
 ## Tools
@@ -167,9 +167,7 @@ build/flow/top_compact, build/checks_compact). Every flow and check target
 takes it with `OUTLINE=compact`, for example `make OUTLINE=compact tile-gp`.
 `make signoff-compact` builds and signs off both compact levels from a clean
 checkout, with the own checks on their databases, in the order of `make
-signoff`. The compact top's post-route repair runs twice (`make
-OUTLINE=compact top-eco top-eco2`), the second round on the first round's
-extraction, and sign-off reads the second round's database; `make views-compact` writes their hand-off views into
+signoff`; `make views-compact` writes their hand-off views into
 build/views_compact, and `make OUTLINE=compact outer-enables` reports the outer
 columns' stage 0 gate enables and their registers' hold before and after the
 top's post-route repair. `make signoff` with no variable still builds release
