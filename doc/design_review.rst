@@ -176,7 +176,7 @@ routed compact tile.
      - The compact top is built by the flow, not from release 1.0 plus ECO 1, so lane 0's stage 0 gate enable starts again from −8.7 ps less the few picoseconds that a shorter ``op_valid`` trunk gives back.
      - moderate
      - The tree repair pads the clock of each outer column's stage 0 operand gate with one BUFx4f before hold repair, where its enable is short.
-     - the tree stage's FLW-0820 and FLW-0824 lines (run compact-top-2: all four gates padded, 13.6 to 14.2 ps of enable slack each, +4.6 to +15.6 ps after repair); ``make OUTLINE=compact outer-enables`` on the routed compact top, one corner a session: lanes 0, 1, 12 and 13 at +38.7, +39.2, +24.3 and +17.0 ps before the post-route repair and +43.0, +44.0, +27.3 and +19.9 ps after its first round, their registers' hold at FF at least +9.7 ps; flat timing on the compact top has not run (its sign-off has not finished)
+     - the tree stage's FLW-0820 and FLW-0824 lines (run compact-top-2: all four gates padded, 13.6 to 14.2 ps of enable slack each, +4.6 to +15.6 ps after repair); ``make OUTLINE=compact outer-enables`` on the routed compact top, one corner a session: lanes 0, 1, 12 and 13 at +38.7, +39.2, +24.3 and +17.0 ps before the post-route repair and +43.0, +44.0, +27.3 and +19.9 ps after its first round, their registers' hold at FF at least +9.7 ps; flat timing on the same database finds no stage 0 gate enable among its failing endpoints (its misses, −11.7 ps at worst, lie on decode's format trunk into lane 13)
    * - D4
      - A column's 384 operand pins over a 65 um tile put eight rows of SDFHx1 registers 1.30 um apart, under their 1.35 um width, so legalization pushes them off their pins.
      - minor

@@ -232,3 +232,29 @@ Hold cells
 The hold buffers of release 1.1 came from the repair at global routing, which
 the compact top does not run. The compact north band carries 6% less row area
 and about as much logic, so it fills as before.
+
+Own checks on the first round
+-----------------------------
+
+The own checks ran on the first round's database, the flat ones with the
+flow's extraction of the top (the extraction that the repair stage and
+sign-off agree on, setup −39.3 ps and hold −3.8 ps in both) and sign-off's
+extraction of the compact tile (run compact-tile-1)::
+
+    PASS clock_latency insertion delay 516.8 ps at u_register_bank.write_data_held$_SDFF_PN0_/CLK (limit 595 ps)
+    PASS clock_latency skew 78.8 ps over 41582 registers of both levels (limit 100 ps, 137.4 ps with derates)
+    FAIL flat_timing setup func SS worst slack -11.7 ps, total -125.7 ps, 20 endpoints failing, 14 tiles, parasitics read
+    FAIL flat_timing hold func FF worst slack -3.8 ps, total -3.8 ps, 1 endpoints failing, 14 tiles, parasitics read
+    PASS flat_timing setup shift SS worst slack 1680.4 ps, total 0.0 ps, 0 endpoints failing, 14 tiles, parasitics read
+    FAIL flat_timing hold shift FF worst slack -3.8 ps, total -3.8 ps, 1 endpoints failing, 14 tiles, parasitics read
+    PASS vt_mix vfma_top SLVT 4.3% of 28004 cells (limit 35%)
+    PASS chains 4188 of 4188 scan flops on a chain
+    PASS scan_shift 20 chains checked
+
+The flat setup misses are the same trunk paths into lane 13's tile, read
+inside the tile (−11.7 ps at a stage 1 Booth register) where sign-off of the
+top alone reads them against the tile view (−39.3 ps), and the core reset
+port into the result stage's valid register (−11.5 ps), which sign-off of the
+top passes on its own port reference. No stage 0 gate enable
+is among the failing or nearly failing endpoints. Hold fails in both modes on
+the one register bank scan input that sign-off names.

@@ -528,13 +528,14 @@ repair_design_helper
 # whose enable is short here gets one more clock buffer (about 14 ps at SS), as
 # ECO 1 did, but only while its registers keep setup into their tile: lane 1's
 # had 8.0 ps in release 1.1. Hold is repaired below with the rest.
+set outer_gates [top_plan::outer_gates]
 if {[info exists ::env(TOP_OUTER_GATE_PAD)]} {
-  if {[dict size [top_plan::outer_gates]] != 4} {
-    utl::error FLW 821 "Found [dict size [top_plan::outer_gates]] outer columns' operand gates, not 4"
+  if {[dict size $outer_gates] != 4} {
+    utl::error FLW 821 "Found [dict size $outer_gates] outer columns' operand gates, not 4"
   }
   set enable_limit 40.0
   set register_margin 10.0
-  dict for {lane gate} [top_plan::outer_gates] {
+  dict for {lane gate} $outer_gates {
     set enable [get_property [get_pins $gate/ENA] slack_max]
     set registers [top_plan::lane_operand_registers $lane]
     if {![llength $registers]} {
@@ -606,7 +607,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Outer gate enables at the tree stage, against the SDC's port reference
-dict for {lane gate} [top_plan::outer_gates] {
+dict for {lane gate} $outer_gates {
   set path [lindex [find_timing_paths -to [get_pins $gate/ENA] -path_delay max] 0]
   utl::info FLW 824 [format "Lane %d stage 0 operand gate enable: setup slack %.1f ps, gate clock %.1f ps at SS" \
     $lane [get_property $path slack] [slow_arrival $gate/CLK]]

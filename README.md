@@ -79,17 +79,17 @@ electrical and slack failed, the other 24 passed.
 | Outline | about 2.5:1; die at most 7,000 um² (tile) and 137,000 um² (top) | 577.962 × 235.980 um (136,387 um²), 2.45:1; tile 6,929.3 um² (release-1.1 sign-off goals checks, 3a136bf (outline since top-1 to top-4)) | 545.130 × 218.700 um (119,220 um²), 2.49:1; tile 66.528 × 92.880 um (6,179.1 um²); goals 122,000 and 6,200 um² (tile goals check passes; top's not reached in a finished run) |
 | Tile utilization | 58% at floorplan | 58.1% (59.8% final) (tile-1; final from tile-3, whose netlist and GDS release-1 and release-1.1 repeated) | 64.8% at floorplan, the compact outline's own 65% (66.9% final), compact-tile-1 |
 | Channels between tiles | at most 12 um | 10.800 to 11.232 um (top-1) | 7.776 um between columns, 10.800 um middle, compact-top-2 |
-| Clock insertion | at most 595 ps, flat | 539.3 ps (release-1.1, flat on sign-off's extraction, 3a136bf) | not measured: flat checks need a finished top sign-off |
-| Clock skew | at most 100 ps, flat | 77.8 ps over 41,582 registers (133.4 ps in top-3) (release-1.1, flat on sign-off's extraction, 3a136bf) | not measured (as above) |
+| Clock insertion | at most 595 ps, flat | 539.3 ps (release-1.1, flat on sign-off's extraction, 3a136bf) | 516.8 ps (own checks on the first repair round of compact-top-2, with the flow's extraction of the top and sign-off's of the tile) |
+| Clock skew | at most 100 ps, flat | 77.8 ps over 41,582 registers (133.4 ps in top-3) (release-1.1, flat on sign-off's extraction, 3a136bf) | 78.8 ps over 41,582 registers (same) |
 | Clock skew at the port registers | at most 47.15 ps | 32.1 ps on core_clk, 40.6 ps on axi_clk (limit 94.3) at SS (33.1 ps on core_clk in release 1.0, 86.0 ps in top-3) (release-1.1 ECO sign-off clocks check, 3a136bf) | passes (clocks check, compact-top-2 first round) |
 | Clock pin slew | at most 60 ps at TT | 30.2 ps at worst (312 ps on 100 pins in top-3) (release-1.1 ECO sign-off clocks check, 3a136bf) | passes (same) |
 | Data slew | at most 320 ps | passes (389.5 ps on 135 pins in top-3) (release-1.1 ECO sign-off electrical check, 3a136bf) | 24 pins over at SS, up to 568 ps, and 3 tile inputs at FF up to 91.7 ps against 80 (same); listed |
-| Flat setup and hold across the levels | slack ≥ 0 | setup +0.3 ps at SS (lane 1's stage 0 gate enable; lane 0's, −8.7 ps in release 1.0, +5.4 ps); hold +3.7 ps at FF, both modes (−97.8 ps and 416 endpoints in top-3) (release-1.1, flat on sign-off's extraction of the ECO's database, 3a136bf) | not run (needs a finished top sign-off) |
-| SLVT share | at most 35% | tile 8.2%, top 4.6% (4.5% in release 1.0) (release-1.1 own checks, 3a136bf) | tile 8.4%; top not measured |
+| Flat setup and hold across the levels | slack ≥ 0 | setup +0.3 ps at SS (lane 1's stage 0 gate enable; lane 0's, −8.7 ps in release 1.0, +5.4 ps); hold +3.7 ps at FF, both modes (−97.8 ps and 416 endpoints in top-3) (release-1.1, flat on sign-off's extraction of the ECO's database, 3a136bf) | setup −11.7 ps at SS on 20 endpoints (decode's s0_format into lane 13, core_rst_n into the result stage), hold −3.8 ps at FF on 1 (own checks on the first repair round of compact-top-2, with the flow's extraction of the top and sign-off's of the tile); listed |
+| SLVT share | at most 35% | tile 8.2%, top 4.6% (4.5% in release 1.0) (release-1.1 own checks, 3a136bf) | tile 8.4% (f6e0f7a), top 4.3% (same as above) |
 | Register fanout in a tile | at most 64 | worst 61 (scripts/check_fanout.tcl on the routed tile, release-1.1, 3a136bf) | worst 61 (f6e0f7a tile own checks) |
 | Per-stage routed setup slack, tile, at SS | by pipeline cycle | cycles 1 to 7: +9.9, +6.1, +105.6, +17.1, +18.9, +42.2, +393.8 ps; clock gate enables +103.8 ps; no failing endpoint; hold at FF at least +4.6 ps (make stage-slack, runs/tile-3-stage-slack.rst, tile-3 (the tile of release-1.1 has the same netlist and figures)) | cycles 1 to 7: +10.9, +12.3, +127.2, +15.4, +24.4, +44.2, +389.8 ps; clock gate enables +123.1 ps; no failing endpoint; hold at FF at least +6.2 ps (make OUTLINE=compact stage-slack, runs/compact-tile-1-stage-slack.rst, compact-tile-1) |
 | High-fanout registers cloned | by region | copies fixed in the RTL (13 format copies at stages 1 and 3, up to 4 per Booth digit, 6 region shifts); the flow clones none; most loads 61, worst copy slack +37.2 ps placed, +6.1 ps routed (flow/tile/clone_report.tcl, runs/tile-cloning.rst, tile-3) | the same RTL copies; the flow clones none |
-| Scan chains | none over 300, none leaving its tile | tile 10 × 267/268, top 20, longest 214; scan shift passes on all 30 (release-1.1 own checks, 3a136bf) | tile 10, longest 268; scan shift passes on all 10 (f6e0f7a tile own checks); top not checked |
+| Scan chains | none over 300, none leaving its tile | tile 10 × 267/268, top 20, longest 214; scan shift passes on all 30 (release-1.1 own checks, 3a136bf) | tile 10, longest 268, scan shift passes on all 10 (f6e0f7a); top 20 chains, all 4,188 flops on a chain, scan shift passes on all 20 (compact-top-2) |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (2.4 mV), fed only at the top's M7 crossings; top 1.05% (7.3 mV), fed at a modelled bump array (release-1.1 sign-off ir, 3a136bf) | tile 0.59% (4.1 mV); top passes its 2% (ir check, compact-top-2 first round) |
 | Mutants caught | 85% and 70% | tile 100% and 100% (90% in release 1.0, before the core_reset test), top 93.3% and 85.0% (release-1.1 sign-off mutants (tile, and the ECO's top), 3a136bf) | tile 100% and 100% (f6e0f7a); top not run to the end |
 | Coverage | 90% of lines and branches | tile 100% and 98.7%, top 100% and 98.8% (release-1.1 sign-off coverage, 3a136bf) | tile 100% and 98.7%; top passes (coverage check, compact-top-2 first round) |
@@ -114,7 +114,7 @@ where run release-1 gave 85%, with mutants 102 and 110 surviving in both.
 | Own checks | fanout, Vt share, chains, scan shift (both levels), four-state, flat timing and flat insertion all ran in run release-1.1 on the ECO's database, and all pass |
 | Compact outline: specification and review | the compact outline derived in the specification (Floorplan, Compact outline) from release 1.1's counts (runs/release-1.1-counts.rst); review rows D1 to D4 and V1 to V5 with their covering runs |
 | Compact tile | routed with no violation at 65%, GRT usage 48.1% on M2 and 58.0% on M3; SIGNOFF PASS on `vfma_tile_compact` and every own check passing in the `make signoff-compact` of f6e0f7a; slack by pipeline cycle (compact-tile-1) |
-| Compact top | routed and filled GDS with no router marker after its post-route repair (compact-top-2); not signed off: that database's sign-off failed electrical and slack (signoff/pending), and two further repair rounds on it read worse (−72.4 and −66.4 ps), since the repair strings weak buffers onto the designed broadcast trunks; the own checks have not run on it |
+| Compact top | routed and filled GDS with no router marker after its post-route repair (compact-top-2); not signed off: that database's sign-off failed electrical and slack (signoff/pending), and two further repair rounds on it read worse (−72.4 and −66.4 ps), since the repair strings weak buffers onto the designed broadcast trunks; of the own checks, flat insertion and skew, Vt share, chains and scan shift pass on it and flat timing fails (setup −11.7 ps, hold −3.8 ps) |
 | Release 2.0 | not made: no `make signoff-compact` from a clean checkout has run to its end |
 
 ## Tools
@@ -131,10 +131,10 @@ checks on their bad inputs, sign-off's lock, design, bench, coverage and
 mutant checks on both levels, the tile flow through global placement, `signoff run --early`
 on both levels, the floorplan and scan check, and the compact tile's
 floorplan check and early sign-off. CI runs it from `.ci/run`;
-on a fresh clone of commit a18bafc, in an environment holding only PATH, an
+on a fresh clone of commit 9567cc4, in an environment holding only PATH, an
 empty HOME and CI=true, it passed (exit 0) in 21 minutes, most of it the top's
-mutants, with coverage beside them; the commits after it change only records
-and documents.
+mutants, with coverage beside them; the commit after it changes records,
+documents and one lookup in the top's tree stage, which CI does not run.
 
 `make signoff` rebuilds both levels from a clean checkout, release 1.0 and
 ECO 1 on it, and runs the full sign-off of the tile, of release 1.0's top and
