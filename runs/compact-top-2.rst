@@ -11,6 +11,9 @@ outline came out as the specification derives it::
     top_plan: column pitch 74.304 um, column channel 7.776 um, middle channel 10.800 um
     top_plan: die 545.130 x 218.700 um, core margin 1.080 um
 
+.. image:: compact-top-2-route.png
+   :alt: The routed compact top after its first post-route repair round (flow/scripts/picture.tcl at 0.5 um a pixel)
+
 The tree stage padded all four outer gates, and each enable gained about 14 ps::
 
     [INFO FLW-0820] Lane 0 stage 0 operand gate: enable slack -52.8 ps before its pad, -38.8 ps after, gate clock 448.0 to 463.4 ps, registers 201.5 ps
