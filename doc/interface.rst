@@ -114,8 +114,8 @@ Operations
 An operation is presented on the operand and ``op_*`` ports in cycle n with
 ``op_valid`` high. Its result and flags are on ``res_data`` and ``res_flags``,
 with ``res_valid`` high, for the whole of cycle n+8. Consecutive operations may
-be presented in every cycle, so 16, 32 or 64 multiply-adds complete per cycle
-by format. ``res_valid`` is low in every cycle that carries no result, and
+be presented in every cycle, so LANES, 2×LANES or 4×LANES multiply-adds (14,
+28 or 56 as built) complete per cycle by format. ``res_valid`` is low in every cycle that carries no result, and
 ``res_data`` and ``res_flags`` then keep the last result. From reset until the
 first result their contents are undefined.
 
@@ -199,7 +199,8 @@ Results follow IEEE 754-2019 for fusedMultiplyAdd, with these choices:
   when C is a quiet NaN), and by an effective subtraction of infinities, where
   (−1)\ :sup:`np`\ ×A×B and (−1)\ :sup:`na`\ ×C are infinite with opposite
   signs. The result is then the default NaN. A quiet NaN operand in any other
-  case gives the default NaN with no flag.
+  case gives the default NaN with no flag. A NaN is signaling when the most
+  significant bit of its fraction is 0, in every format.
 * Divide by zero is never raised.
 * Overflow is raised when the rounded result, with an unbounded exponent,
   exceeds the largest finite number. The result is infinity or the largest
@@ -275,13 +276,16 @@ Transfers:
 * The write address and write data channels are independent. AW and W may
   arrive in either order or together. Each is accepted (its ready high) when
   the bank holds no earlier address or data of its kind and no response is
-  waiting. The write is done at the edge that accepts the second of the two
-  (or both together), and BVALID rises at that edge. No further AW or W is
-  accepted until the response is taken (BVALID and BREADY high).
-* A read address is accepted when no read data is waiting. The read data is
+  waiting. The write is done at the ``axi_clk`` edge after the one that
+  accepts the second of the two (or both together), and BVALID rises at that
+  edge. No further AW or W is accepted until the response is taken (BVALID and
+  BREADY high).
+* A read address is accepted (ARREADY high) when no read data is waiting. The read data is
   captured at the edge that accepts the address, and RVALID rises at that
   edge. No further AR is accepted until the read data is taken (RVALID and
   RREADY high).
+* AWREADY, WREADY and ARREADY follow these conditions whether or not their
+  VALID is high.
 * A byte whose WSTRB bit is 0 is not written. For LANE_FLAGS that means that
   bits [4:0] are cleared only when WSTRB[0] is set.
 * A read and a write may be in progress at the same time. When the read data
@@ -326,8 +330,10 @@ Both resets are synchronous and active low, and either can be asserted alone.
        transfer pending). Every AXI ready and valid output is low, from the
        cycle in which ``axi_rst_n`` falls, so that a response waiting at that
        moment is withdrawn. Operations
-       keep flowing with all lanes enabled. Flags raised in this time are never
-       recorded
+       keep flowing with all lanes enabled. LANE_DISABLE clears at the first
+       ``axi_clk`` edge that samples ``axi_rst_n`` low, and an operation
+       sampled at that edge or earlier sees the old value. Flags raised in this
+       time are never recorded
      - A transfer presented in the first ``axi_clk`` cycle with ``axi_rst_n``
        high is accepted
 

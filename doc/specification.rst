@@ -30,7 +30,7 @@ behind them.
    * - Latency
      - 8 cycles, port registers included, for every format and operand
    * - Throughput
-     - one vector operation per cycle (16, 32 or 64 FMAs at 16 lanes)
+     - one vector operation per cycle (LANES, 2×LANES or 4×LANES FMAs; 14, 28 or 56 as built)
    * - Input budget
      - operands 377 ps, decoded operation and core reset 519 ps, AXI 755 ps
    * - Output budget
