@@ -27,9 +27,9 @@ reason = "scan flops are swapped in after floorplan and the chains stitched afte
 
 [[crossing]]
 scheme = "static"
-from = ["lane[*].u_tile.out_flags"]
-to = ["u_result_stage.lane[*].s7_flags"]
-reason = "the tile ties each element's divide-by-zero flag low, since a fused multiply-add never raises it, so those outputs have no clock and never change"
+from = ["lane[*].u_tile.out_flags[3]", "lane[*].u_tile.out_flags[8]", "lane[*].u_tile.out_flags[13]", "lane[*].u_tile.out_flags[18]"]
+to = ["u_result_stage.lane[*].s7_flags[3]", "u_result_stage.lane[*].s7_flags[8]", "u_result_stage.lane[*].s7_flags[13]", "u_result_stage.lane[*].s7_flags[18]"]
+reason = "the tile ties each element's divide-by-zero flag (bits 3, 8, 13 and 18 of its flags, which stage 7 keeps in order) low, since a fused multiply-add never raises it, so those outputs have no clock and never change; the other 16 bits of each lane are core_clk data"
 
 [[allow]]
 what = "constant_output"

@@ -709,8 +709,9 @@ module vfma_top_tb;
     end
   endtask
 
-  // A write takes effect at the edge that raises BVALID. A read is taken at the edge that accepts AR,
-  // which must also raise RVALID, and it returns the value from before that edge.
+  // A write is done, and raises BVALID, at the axi_clk edge after the one that accepts the second of AW
+  // and W. A read is taken at the edge that accepts AR, which must also raise RVALID, and it returns the
+  // value from before that edge.
   task automatic check_bank();
     logic [4:0] window [LANES];
     logic r_was_pending;
@@ -818,6 +819,9 @@ module vfma_top_tb;
       if (!(aw_held && w_held)) begin
         report_error("BVALID with no write held");
       end else begin
+        if (write_wait == 0) begin
+          report_error($sformatf("BVALID at the edge that accepted the second of AW 0x%03h and W, one edge early", held_awaddr));
+        end
         write_now = 1'b1;
         b_expected = writable(held_awaddr) ? OKAY : SLVERR;
         b_pending = 1'b1;
@@ -832,8 +836,8 @@ module vfma_top_tb;
       end
     end else if (aw_held && w_held) begin
       write_wait++;
-      if (write_wait > 2) begin
-        report_error($sformatf("no BVALID two edges after AW 0x%03h and W were held", held_awaddr));
+      if (write_wait > 1) begin
+        report_error($sformatf("no BVALID at the edge after the one that accepted the second of AW 0x%03h and W", held_awaddr));
         aw_held = 1'b0;
         w_held = 1'b0;
         write_wait = 0;
