@@ -27,9 +27,16 @@ export TOP_TAP_RULE = default
 
 # Global routing
 # In run compact-top-2 the resizer's repair at global routing stopped three
-# times in the router's incremental maze routing (GRT-0183, heap underflow) on
-# a net that its wire buffering had strung across a tile, from channel 2 to
-# channel 3 at the height of the north row. The compact top goes to detailed
-# routing without that repair, and the post-route repair stage repairs slew,
-# setup and hold on the final extraction.
-export SKIP_INCREMENTAL_REPAIR = 1
+# times in the router's 3D maze routing (GRT-0183, heap underflow) on a net
+# that its wire buffering had strung across a tile, from channel 2 to channel
+# 3 at the height of the north row; going to detailed routing without that
+# repair left the post-route repair stage slew and setup on the broadcast
+# trunks that it could not mend (-39.3 ps at sign-off). The stop follows the
+# resistance-aware layer assignment: on the same tree the repair stopped on
+# the same net with every route resistance-aware (a whole new route after each
+# repair, in place of the incremental ones) and with only the first route so
+# (the incremental routes without it), and ran to its end with none (trial
+# grtB: setup +2.63 ps, no hold, slew or capacitance violator, no overflow).
+# The compact top routes without it and repairs at global routing as the
+# released top does.
+export ENABLE_RESISTANCE_AWARE = 0

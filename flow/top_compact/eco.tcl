@@ -45,4 +45,16 @@ proc detailed_route {args} {
   }
 }
 
+# The stage loads the design without the platform's dont-use list, so in run
+# compact-top-2 its repair put hold cells (HB1xp67) in as wire and load-slew
+# buffers, and five of them broke the capacitance limit. The repair of slew and
+# capacitance keeps to the list, and hold repair gets the hold cells back, as
+# in the tree stage.
+rename repair_design repair_design_once
+proc repair_design {args} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design_once {*}$args
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+}
+
 source [file join [file dirname [info script]] .. top eco.tcl]
