@@ -295,6 +295,17 @@ below the table give the cause and fix of each run.
      - 0 (sign-off drc)
      - not recorded
      - not recorded
+   * - compact-top-3
+     - ``vfma_top`` (compact)
+     - 0e046f1
+     - global routing without resistance-aware assignment, with its repair (trials grtA and grtC stopped with GRT-0183); routed (0 violations); the repair stage's setup repair stopped at −19.5 ps on lane 0's stage 0 gate enable in sign-off's mode, and its route was stopped; no sign-off
+     - −17.0 (final report); −19.5 after the repair stage's setup repair
+     - −34.9 (final report)
+     - −9.8 at FF (final report, 13 endpoints); +0.1 after the repair stage's hold repair
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
 
 Rows of sign-off runs give sign-off's extracted figures; the other rows give
 the flow's own timing at the stage reached.
@@ -333,3 +344,4 @@ Records
    compact-tile-1-stage-slack
    compact-trials
    compact-top-2
+   compact-top-3

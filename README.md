@@ -34,9 +34,12 @@ tiles of 66.528 × 92.880 um (6,179.1 um², 65% at the floorplan) and a die of
 545.130 × 218.700 um (119,220 um², 2.49:1) with 7.776 um channels. The compact
 tile is signed off (SIGNOFF PASS on `vfma_tile_compact` in the `make
 signoff-compact` of commit f6e0f7a, own checks passing). The compact top is
-routed to GDS with no router marker (run compact-top-2), but no clean `make
-signoff-compact` has run to its end, so release 2.0 is not made; the state of
-its sign-off is in the Status table and signoff/pending.
+routed to GDS with no router marker (run compact-top-2), but its setup has
+missed in three different attempts (best sign-off figure −39.3 ps, run
+compact-top-2; run compact-top-3, the committed flow, reached −19.5 ps on lane
+0's stage 0 gate enable at its repair stage and was not signed off), and no
+clean `make signoff-compact` has run to its end, so release 2.0 is not made;
+the state of its sign-off is in the Status table and signoff/pending.
 
 ## Releases
 
@@ -65,7 +68,9 @@ of a clean `make signoff-compact` of commit f6e0f7a (SIGNOFF PASS on
 and its tile equals run compact-tile-1's). Its top figures come from the first
 post-route repair round of run compact-top-2 (the flow of commit 5460d31),
 whose sign-off ran 26 of its checks before it was stopped for the next round:
-electrical and slack failed, the other 24 passed.
+electrical and slack failed, the other 24 passed. The compact top's flow has
+changed since (commit 3e10e2f, run compact-top-3), and no sign-off has run on
+it.
 
 | Target | Specification | Release 1.1 (measured, run and commit) | Compact outline (best measured, run and commit) |
 |---|---|---|---|
@@ -114,7 +119,7 @@ where run release-1 gave 85%, with mutants 102 and 110 surviving in both.
 | Own checks | fanout, Vt share, chains, scan shift (both levels), four-state, flat timing and flat insertion all ran in run release-1.1 on the ECO's database, and all pass |
 | Compact outline: specification and review | the compact outline derived in the specification (Floorplan, Compact outline) from release 1.1's counts (runs/release-1.1-counts.rst); review rows D1 to D4 and V1 to V5 with their covering runs |
 | Compact tile | routed with no violation at 65%, GRT usage 48.1% on M2 and 58.0% on M3; SIGNOFF PASS on `vfma_tile_compact` and every own check passing in the `make signoff-compact` of f6e0f7a; slack by pipeline cycle (compact-tile-1) |
-| Compact top | routed and filled GDS with no router marker after its post-route repair (compact-top-2); not signed off: that database's sign-off failed electrical and slack (signoff/pending), and two further repair rounds on it read worse (−72.4 and −66.4 ps), since the repair strings weak buffers onto the designed broadcast trunks; of the own checks, flat insertion and skew, Vt share, chains and scan shift pass on it and flat timing fails (setup −11.7 ps, hold −3.8 ps) |
+| Compact top | routed and filled GDS with no router marker after its post-route repair (compact-top-2); not signed off: that database's sign-off failed electrical and slack (signoff/pending), and two further repair rounds on it read worse (−72.4 and −66.4 ps), since the repair strings weak buffers onto the designed broadcast trunks. Since commit 3e10e2f the compact top routes without resistance-aware layer assignment and repairs at global routing, where the router had stopped with GRT-0183 (run compact-top-3): global routing then read +2.6 ps with no slew, capacitance or hold violator, the final report −17.0 ps, and the repair stage −19.5 ps on lane 0's stage 0 gate enable; that run's repair round was not routed to its end and has no sign-off. On compact-top-2's first round, of the own checks, flat insertion and skew, Vt share, chains and scan shift pass on it and flat timing fails (setup −11.7 ps, hold −3.8 ps) |
 | Release 2.0 | not made: no `make signoff-compact` from a clean checkout has run to its end |
 
 ## Tools
