@@ -340,6 +340,7 @@ Records
    f1-router-markers
    release-1.1-counts
    release-1.1-unchanged
+   release-1.1-checks
    compact-tile-1
    compact-tile-1-stage-slack
    compact-trials

@@ -1,0 +1,95 @@
+release-1.1-checks: the locked top testbench and the narrowed flag crossing on release 1.1
+=========================================================================================
+
+Two checks of release 1.1 were weaker than their rules, and this run tried
+them again on release 1.1's databases, rebuilt from the committed files:
+
+* The top testbench (tb/vfma_top_tb.sv, locked) held the register bank's
+  write response to no single edge: it reported an error only once AW and W
+  had been held for more than two ``axi_clk`` edges with BVALID low, and
+  applied the write at whatever edge BVALID rose. The locked copy, taken in
+  unchanged at commit 5e0ce41, requires BVALID and the write at exactly the
+  ``axi_clk`` edge after the one that accepts the second of AW and W, and
+  reports BVALID at the accepting edge as an error (the interface page,
+  Register bank, Transfers).
+* The static ``[[crossing]]`` entry from the tiles' flags to stage 7 named the
+  buses ``lane[*].u_tile.out_flags`` and ``u_result_stage.lane[*].s7_flags``,
+  which sign-off reads as every bit: 20 flag outputs of each of the 14 tiles,
+  where the entry's reason holds for four a tile, the divide-by-zero flags
+  (bits 3, 8, 13 and 18, the four that the tile's own configuration allows as
+  constant outputs). The entry now names those four bits of each lane in
+  ``from`` and in ``to`` (stage 7 keeps the tile's bit order), in the released
+  top's design settings (read by ``vfma_top`` and ``vfma_top_eco1``) and in
+  ``vfma_top_compact``. The other 16 bits of each lane must pass as paths
+  inside ``core_clk``.
+
+Neither change touches the RTL, the constraints or the flow.
+
+What was run
+------------
+
+``git clone`` of the repository at 5e0ce41 into a new folder, ``build`` a link
+to a new, empty folder, then ``make signoff CORES=14`` from 18:55 UTC on
+2026-12-23. The tile's flow, views and sign-off ran as in run release-1.1,
+and the tile's sign-off gave run release-1's figures digit for digit::
+
+    figures: synth_cells=29730 die_area_um2=6929.3 core_area_um2=6567.3 cell_area_um2=3893.4 wire_length_um=1.5379e+05 power_mw=14.548 period_ns=0.943 setup_slack_ns=0.006131 hold_slack_ns=0.004595 timed_endpoints=13575 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS vfma_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's flow ran to its routed database beside the compact top's runs
+(run compact-top-3), which slowed both. ``make signoff`` was then stopped
+before its full sign-offs of the two top configurations, to run only the
+checks that the two changes bear on, and the top's post-route repair stage,
+then running on its own, was stopped by the kernel for want of memory (the
+paused compact route held 16 GB). ``make top-eco top-feed`` and ``make eco1``
+ran again in the same folder; the repair stage printed run top-8's figures
+(``FLW-0780``: setup -38.0 ps and hold -15.6 ps before, -8.6 ps and 0.0 ps
+after, in sign-off's functional mode).
+
+Results
+-------
+
+``signoff run signoff/vfma_top_eco1.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/vfma_top_eco1_function -j 6`` (the checks that need only
+the sources, run first, beside the rebuild)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 41 s
+    PASS  bench        16 of 16 items passed, 599 s
+    PASS  coverage     3 of 3 items passed, 936 s
+    PASS  mutants      2 of 2 items passed, 2597 s
+    figures: bench_ops_per_cycle=1 bench_latency_cycles=8
+
+* bench: all twelve runs of the top testbench pass on the RTL, latency 8
+  cycles and one operation a cycle, with the write response held to its edge.
+  The same check on ``vfma_top`` (``--only lock,design,bench,coverage,mutants``,
+  out folder ``vfma_top_function``) passed its lock, design and bench (16 of
+  16 items, 973 s); its coverage and mutants were stopped unfinished to give
+  the repair stage's route the memory, and have not run again.
+* coverage: 100% of lines (736 of 736) and 98.8% of branches (251 of 254;
+  the three ``else`` branches of rtl/vfma_multiplier.sv lines 31, 41 and 51),
+  as in run release-1.1.
+* mutants: 93.3% of all (28 of 30; two others proved equivalent, one set
+  aside) and 80.0% of control mutants (16 of 20; 96 and 104 set aside by the
+  command's rule). Survivors: datapath 11 and 24, control 97, 102, 103 and
+  110. Run release-1.1 gave 93.3% and 85.0%, with 96, 97 and 104 set aside and
+  the same other survivors; this sample drew mutant 97, and the testbench
+  does not catch it either. Mutant 97 sets lane 7's ``s2_valid`` to 1 while
+  ``core_rst_n`` is low (rtl/vfma_tile_control.sv, line 35). A tile's valid
+  bits only enable its stage clock gates, so the mutant clocks stage 3's
+  registers once more after the reset with data that no result takes; like
+  102, 103 and 110 (``s1_valid`` stuck at 1) it changes nothing at the block's
+  ports. The testbench is locked, so no test was added for it; it is listed
+  below.
+
+Neither the gate-level simulation nor the crossings check has run on release
+1.1's databases with these changes yet: the top's repair stage and ECO 1 were
+still being rebuilt when this record was written.
+
+What stays listed
+-----------------
+
+* Control mutant 97 survives in ``vfma_top_eco1``'s sample, beside 11, 24,
+  102, 103 and 110 (as above).
+* ``vfma_top``: coverage and mutants not run again with the locked
+  testbench; gatesim and crossings not run again on either top configuration.

@@ -26,7 +26,13 @@ M1 and M2 beside clock cells, where the clock tree's own rule asks for double
 spacing, and the kit's deck finds nothing at any of the 45 places
 (runs/f1-router-markers.rst). The RTL is frozen at commit
 0e046f1, and release 1.0's constraints and flow are unchanged, so the build
-still makes release 1.0's database exactly.
+still makes release 1.0's database exactly. The top testbench is now the
+locked one that holds the write response to the `axi_clk` edge after the one
+that accepts the second of AW and W, and the static crossing entry from the
+tiles' flags names only the four divide-by-zero bits of each lane; on release
+1.1 rebuilt from commit 5e0ce41, sign-off's bench, coverage and mutants passed
+with them on `vfma_top_eco1` and its bench on `vfma_top`
+(runs/release-1.1-checks.rst, which also says which checks have not run again).
 
 **Compact outline (release 2.0): not signed off.** The same design in a
 smaller outline, derived in the specification (Floorplan, Compact outline):
@@ -96,7 +102,7 @@ it.
 | High-fanout registers cloned | by region | copies fixed in the RTL (13 format copies at stages 1 and 3, up to 4 per Booth digit, 6 region shifts); the flow clones none; most loads 61, worst copy slack +37.2 ps placed, +6.1 ps routed (flow/tile/clone_report.tcl, runs/tile-cloning.rst, tile-3) | the same RTL copies; the flow clones none |
 | Scan chains | none over 300, none leaving its tile | tile 10 × 267/268, top 20, longest 214; scan shift passes on all 30 (release-1.1 own checks, 3a136bf) | tile 10, longest 268, scan shift passes on all 10 (f6e0f7a); top 20 chains, all 4,188 flops on a chain, scan shift passes on all 20 (compact-top-2) |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (2.4 mV), fed only at the top's M7 crossings; top 1.05% (7.3 mV), fed at a modelled bump array (release-1.1 sign-off ir, 3a136bf) | tile 0.59% (4.1 mV); top passes its 2% (ir check, compact-top-2 first round) |
-| Mutants caught | 85% and 70% | tile 100% and 100% (90% in release 1.0, before the core_reset test), top 93.3% and 85.0% (release-1.1 sign-off mutants (tile, and the ECO's top), 3a136bf) | tile 100% and 100% (f6e0f7a); top not run to the end |
+| Mutants caught | 85% and 70% | tile 100% and 100% (90% in release 1.0, before the core_reset test), top 93.3% and 80.0% (sign-off mutants on `vfma_top_eco1` with the locked testbench, release-1.1-checks, 5e0ce41; 85.0% in release-1.1, where mutant 97 was set aside, and now survives) | tile 100% and 100% (f6e0f7a); top not run to the end |
 | Coverage | 90% of lines and branches | tile 100% and 98.7%, top 100% and 98.8% (release-1.1 sign-off coverage, 3a136bf) | tile 100% and 98.7%; top passes (coverage check, compact-top-2 first round) |
 
 Mutant scores are those of the named run's samples. The command sets some
@@ -136,10 +142,11 @@ checks on their bad inputs, sign-off's lock, design, bench, coverage and
 mutant checks on both levels, the tile flow through global placement, `signoff run --early`
 on both levels, the floorplan and scan check, and the compact tile's
 floorplan check and early sign-off. CI runs it from `.ci/run`;
-on a fresh clone of commit 9567cc4, in an environment holding only PATH, an
-empty HOME and CI=true, it passed (exit 0) in 21 minutes, most of it the top's
-mutants, with coverage beside them; the commit after it changes records,
-documents and one lookup in the top's tree stage, which CI does not run.
+on a fresh clone of commit 3e6ca24, in an environment holding only PATH, an
+empty HOME and CI=true, it passed (exit 0) in 41 minutes beside two flow runs
+(21 minutes on an idle machine for commit 9567cc4, most of it the top's
+mutants, with coverage beside them); the commits after it change records and
+documents only.
 
 `make signoff` rebuilds both levels from a clean checkout, release 1.0 and
 ECO 1 on it, and runs the full sign-off of the tile, of release 1.0's top and
