@@ -39,10 +39,11 @@ and the tile's sign-off gave run release-1's figures digit for digit::
 The top's flow ran to its routed database beside the compact top's runs
 (run compact-top-3), which slowed both. ``make signoff`` was then stopped
 before its full sign-offs of the two top configurations, to run only the
-checks that the two changes bear on, and the top's post-route repair stage,
-then running on its own, was stopped by the kernel for want of memory (the
-paused compact route held 16 GB). ``make top-eco top-feed`` and ``make eco1``
-ran again in the same folder; the repair stage printed run top-8's figures
+checks that the two changes bear on. The top's post-route repair stage was
+then stopped twice by the kernel for want of memory, once while a paused
+compact route held 16 GB and once beside the CI run and a mutant run, and
+``make top-eco top-feed`` and ``make eco1`` ran again in the same folder, the
+third time with nothing else loaded during the stage's route. The repair stage printed run top-8's figures
 (``FLW-0780``: setup -38.0 ps and hold -15.6 ps before, -8.6 ps and 0.0 ps
 after, in sign-off's functional mode).
 
@@ -65,7 +66,7 @@ the sources, run first, beside the rebuild)::
   The same check on ``vfma_top`` (``--only lock,design,bench,coverage,mutants``,
   out folder ``vfma_top_function``) passed its lock, design and bench (16 of
   16 items, 973 s); its coverage and mutants were stopped unfinished to give
-  the repair stage's route the memory, and have not run again.
+  the repair stage's route the memory, and ran again on their own (below).
 * coverage: 100% of lines (736 of 736) and 98.8% of branches (251 of 254;
   the three ``else`` branches of rtl/vfma_multiplier.sv lines 31, 41 and 51),
   as in run release-1.1.
@@ -82,14 +83,46 @@ the sources, run first, beside the rebuild)::
   ports. The testbench is locked, so no test was added for it; it is listed
   below.
 
-Neither the gate-level simulation nor the crossings check has run on release
-1.1's databases with these changes yet: the top's repair stage and ECO 1 were
-still being rebuilt when this record was written.
+``signoff run signoff/vfma_top.toml --only gatesim,crossings --out
+build/signoff/vfma_top_gs_cx -j 4`` on release 1.0's database of this rebuild
+(the repair stage's, which ``vfma_top`` reads)::
+
+    PASS  crossings    5 of 5 items passed, 67 s
+            note: listed with a reason, and not verified: static/lane[*].u_tile.out_flags[3]
+    PASS  gatesim      24 of 24 items passed, 769 s
+
+gatesim: all twelve runs of the locked testbench pass on the synthesis
+netlist and on the routed netlist, from the command's random starts and from
+all ones.
+
+crossings/crossings.tsv holds 112 rows: the four divide-by-zero bits of each
+of the 14 lanes into the same bits of stage 7, in both modes (14 × 4 × 2),
+all taken by the static entry. None of the other 16 flag bits of a lane is a
+crossing: each is timed as a path inside ``core_clk`` through the tile's
+timing views, as the entry now requires.
+
+``signoff run signoff/vfma_top.toml --only coverage,mutants --out
+build/signoff/vfma_top_cov_mut -j 4``::
+
+    PASS  coverage     3 of 3 items passed, 824 s
+    PASS  mutants      2 of 2 items passed, 2676 s
+
+The same figures as on ``vfma_top_eco1``: 100% of lines and 98.8% of
+branches; mutants 93.3% of all (28 of 30) and 80.0% of control (16 of 20),
+with the same survivors (11, 24, 97, 102, 103 and 110).
+
+ECO 1 (``make eco1``) ran again after the repair stage and printed run
+release-1.1's figures for the gate before the change (``FLW-0801``: clock
+390.6 ps late at SS, enable 11.7 ps), stopped once with DRT-1231 on lane 8's
+stage 0 register SE pin and routed that net again, as in run release-1.1.
 
 What stays listed
 -----------------
 
-* Control mutant 97 survives in ``vfma_top_eco1``'s sample, beside 11, 24,
+* Control mutant 97 survives in both top samples, beside 11, 24,
   102, 103 and 110 (as above).
-* ``vfma_top``: coverage and mutants not run again with the locked
-  testbench; gatesim and crossings not run again on either top configuration.
+* ``vfma_top_eco1``: gatesim and crossings not run again with these changes;
+  ECO 1's database was still being rebuilt at the end of this session. Its
+  RTL, testbench, netlist before ECO 1 and tile views are those on which
+  ``vfma_top`` passed both checks above, but ECO 1's own database was not
+  checked.
