@@ -69,6 +69,9 @@ the settings that the configuration now holds.
 Detailed routing and the final report
 -------------------------------------
 
+.. image:: compact-top-3-route.png
+   :alt: The routed compact top of run compact-top-3 before its repair stage (flow/scripts/picture.tcl at 0.5 um a pixel, on the flow's 6_final.odb)
+
 Detailed routing ran seven iterations (7,492, 662, 245, 4, 4, 1 and 0
 violations; 70 minutes beside release 1.1's own route). The final report, on
 the flow's extraction and in the flow's mode, read 5 setup and 13 hold
