@@ -111,18 +111,46 @@ The same figures as on ``vfma_top_eco1``: 100% of lines and 98.8% of
 branches; mutants 93.3% of all (28 of 30) and 80.0% of control (16 of 20),
 with the same survivors (11, 24, 97, 102, 103 and 110).
 
-ECO 1 (``make eco1``) ran again after the repair stage and printed run
-release-1.1's figures for the gate before the change (``FLW-0801``: clock
-390.6 ps late at SS, enable 11.7 ps), stopped once with DRT-1231 on lane 8's
-stage 0 register SE pin and routed that net again, as in run release-1.1.
+ECO 1 (``make eco1``) ran again after the repair stage, was stopped with the
+session while it routed, and ran again in full in the same folder on
+2026-12-24 (04:32 UTC, nothing else loaded), from the repair stage's database
+above. It printed run eco-1's lines: the gate before the change
+(``FLW-0801``: clock 390.6 ps late at SS, enable 11.7 ps), the same buffer at
+the same place (``FLW-0803``: ``eco1_gate_clock_019677``, BUFx4f_ASAP7_75t_SL
+at (44.820, 230.580)), one stop with DRT-1231 on lane 8's stage 0 register SE
+pin and that net routed again (``FLW-0806``), and 45 router markers, none on
+the change's nets or cells (``FLW-0807``).
+
+``signoff run signoff/vfma_top_eco1.toml --only gatesim,crossings --out
+build/signoff/vfma_top_eco1_gs_cx -j 8`` on that database::
+
+    PASS  crossings    5 of 5 items passed, 72 s
+            note: listed with a reason, and not verified: static/lane[*].u_tile.out_flags[3]
+    PASS  gatesim      24 of 24 items passed, 534 s
+
+gatesim: all twelve runs of the locked testbench pass on the synthesis
+netlist and on ECO 1's routed netlist, from the command's random starts and
+from all ones. crossings/crossings.tsv holds 112 rows, as on ``vfma_top``:
+out_flags[3], [8], [13] and [18] of each of the 14 lanes, 28 rows each, into
+the same bits of stage 7, in both modes, all taken by the static entry; the
+other 16 flag bits of each lane are timed as paths inside ``core_clk``.
+
+``vfma_top_compact``, which carries the same entry, has no signed-off
+database: its crossings check ran on the routed compact top of run
+compact-top-3 (the copy of the flow's routed database that its post-route
+repair stage starts from; that stage did not finish), with
+``signoff run signoff/vfma_top_compact.toml --only crossings --out
+build/signoff/vfma_top_compact_cx -j 4``::
+
+    PASS  crossings    5 of 5 items passed, 83 s
+
+with the same 112 rows (the four divide-by-zero bits of each lane in both
+modes) and no other crossing.
 
 What stays listed
 -----------------
 
 * Control mutant 97 survives in both top samples, beside 11, 24,
   102, 103 and 110 (as above).
-* ``vfma_top_eco1``: gatesim and crossings not run again with these changes;
-  ECO 1's database was still being rebuilt at the end of this session. Its
-  RTL, testbench, netlist before ECO 1 and tile views are those on which
-  ``vfma_top`` passed both checks above, but ECO 1's own database was not
-  checked.
+* Nothing else: every check that the two changes bear on has run again on
+  release 1.1's databases and passed.

@@ -30,11 +30,10 @@ still makes release 1.0's database exactly. The top testbench is now the
 locked one that holds the write response to the `axi_clk` edge after the one
 that accepts the second of AW and W, and the static crossing entry from the
 tiles' flags names only the four divide-by-zero bits of each lane; on release
-1.1 rebuilt from commit 5e0ce41, sign-off's bench, coverage and mutants passed
-with them on `vfma_top_eco1` and on `vfma_top`, and gatesim and crossings on
+1.1 rebuilt from commit 5e0ce41, sign-off's bench, coverage, mutants, gatesim
+and crossings passed with them on `vfma_top_eco1` (ECO 1's database) and on
 `vfma_top` (the 16 live flag bits of each lane are core_clk paths, the four
-divide-by-zero bits the only crossings); gatesim and crossings have not run
-again on ECO 1's database (runs/release-1.1-checks.rst).
+divide-by-zero bits the only crossings; runs/release-1.1-checks.rst).
 
 **Compact outline (release 2.0): not signed off.** The same design in a
 smaller outline, derived in the specification (Floorplan, Compact outline):
