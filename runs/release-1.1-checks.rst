@@ -147,6 +147,27 @@ build/signoff/vfma_top_compact_cx -j 4``::
 with the same 112 rows (the four divide-by-zero bits of each lane in both
 modes) and no other crossing.
 
+The compact top reads the same RTL and the same locked testbench, so its
+checks of them ran on the same routed database too, with
+``signoff run signoff/vfma_top_compact.toml --only
+lock,design,bench,coverage,mutants,gatesim --out
+build/signoff/vfma_top_compact_tb -j 12`` (at 91cce96)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  bench        16 of 16 items passed, 610 s
+    PASS  gatesim      24 of 24 items passed, 799 s
+    PASS  coverage     3 of 3 items passed, 939 s
+    FAIL  mutants      2 of 3 items passed, 2268 s
+            fail pending/*: nothing fails under the pending row vfma_top_compact:mutants: remove the row
+
+The mutant figures pass: 93.3% of all and 80.0% of control, with the same
+survivors as on the released top (11, 24, 97, 102, 103 and 110). The one
+failed item is the pending list's row ``vfma_top_compact:mutants`` (the check
+had not run to its end on the compact top before), which no longer stands
+for a miss; the row is removed. gatesim passes on the compact top's synthesis
+netlist and on its routed netlist before the repair stage.
+
 What stays listed
 -----------------
 
