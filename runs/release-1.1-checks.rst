@@ -167,6 +167,12 @@ failed item is the pending list's row ``vfma_top_compact:mutants`` (the check
 had not run to its end on the compact top before), which no longer stands
 for a miss; the row is removed. gatesim passes on the compact top's synthesis
 netlist and on its routed netlist before the repair stage.
+With the row gone, ``signoff run signoff/vfma_top_compact.toml --only mutants
+--out build/signoff/vfma_top_compact_mut -j 6`` (at 9174a4c) passes::
+
+    PASS  mutants      2 of 2 items passed, 2664 s
+
+with the same figures and survivors.
 
 What stays listed
 -----------------
