@@ -167,6 +167,7 @@ failed item is the pending list's row ``vfma_top_compact:mutants`` (the check
 had not run to its end on the compact top before), which no longer stands
 for a miss; the row is removed. gatesim passes on the compact top's synthesis
 netlist and on its routed netlist before the repair stage.
+
 With the row gone, ``signoff run signoff/vfma_top_compact.toml --only mutants
 --out build/signoff/vfma_top_compact_mut -j 6`` (at 9174a4c) passes::
 
@@ -177,7 +178,8 @@ with the same figures and survivors.
 What stays listed
 -----------------
 
-* Control mutant 97 survives in both top samples, beside 11, 24,
-  102, 103 and 110 (as above).
+* Control mutant 97 survives in every top sample (``vfma_top_eco1``,
+  ``vfma_top`` and ``vfma_top_compact``), beside 11, 24, 102, 103 and 110 (as
+  above).
 * Nothing else: every check that the two changes bear on has run again on
   release 1.1's databases and passed.
