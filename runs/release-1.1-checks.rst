@@ -148,7 +148,7 @@ with the same 112 rows (the four divide-by-zero bits of each lane in both
 modes) and no other crossing.
 
 The compact top reads the same RTL and the same locked testbench, so its
-checks of them ran on the same routed database too, with
+checks of them ran too (gatesim on the same routed database), with
 ``signoff run signoff/vfma_top_compact.toml --only
 lock,design,bench,coverage,mutants,gatesim --out
 build/signoff/vfma_top_compact_tb -j 12`` (at 91cce96)::

@@ -103,7 +103,7 @@ it.
 | High-fanout registers cloned | by region | copies fixed in the RTL (13 format copies at stages 1 and 3, up to 4 per Booth digit, 6 region shifts); the flow clones none; most loads 61, worst copy slack +37.2 ps placed, +6.1 ps routed (flow/tile/clone_report.tcl, runs/tile-cloning.rst, tile-3) | the same RTL copies; the flow clones none |
 | Scan chains | none over 300, none leaving its tile | tile 10 × 267/268, top 20, longest 214; scan shift passes on all 30 (release-1.1 own checks, 3a136bf) | tile 10, longest 268, scan shift passes on all 10 (f6e0f7a); top 20 chains, all 4,188 flops on a chain, scan shift passes on all 20 (compact-top-2) |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (2.4 mV), fed only at the top's M7 crossings; top 1.05% (7.3 mV), fed at a modelled bump array (release-1.1 sign-off ir, 3a136bf) | tile 0.59% (4.1 mV); top passes its 2% (ir check, compact-top-2 first round) |
-| Mutants caught | 85% and 70% | tile 100% and 100% (90% in release 1.0, before the core_reset test), top 93.3% and 80.0% (sign-off mutants on `vfma_top_eco1` with the locked testbench, release-1.1-checks, 5e0ce41; 85.0% in release-1.1, where mutant 97 was set aside, and now survives) | tile 100% and 100% (f6e0f7a); top 93.3% and 80.0% (sign-off mutants on `vfma_top_compact`, release-1.1-checks, 91cce96) |
+| Mutants caught | 85% and 70% | tile 100% and 100% (90% in release 1.0, before the core_reset test), top 93.3% and 80.0% (sign-off mutants on `vfma_top_eco1` with the locked testbench, release-1.1-checks, 5e0ce41; 85.0% in release-1.1, where mutant 97 was set aside, and now survives) | tile 100% and 100% (f6e0f7a); top 93.3% and 80.0% (sign-off mutants on `vfma_top_compact`, release-1.1-checks, 9174a4c) |
 | Coverage | 90% of lines and branches | tile 100% and 98.7%, top 100% and 98.8% (release-1.1 sign-off coverage, 3a136bf) | tile 100% and 98.7%; top passes (coverage check, compact-top-2 first round) |
 
 Mutant scores are those of the named run's samples. The command sets some
